@@ -185,7 +185,7 @@ which takes 64 ``clk`` cycles. Until the clear ends, every APB access is
 answered with ``apb_slverr`` and has no effect. Then:
 
 1. Write ``CLASS_RANGE`` for each class in use.
-2. Write ``CREDIT_INIT`` for each destination and class in use.
+2. Write ``CREDIT`` for each destination and class in use.
 3. Write ``COMM_BASE`` for each communicator in use.
 4. Set ``CTRL.ENABLE``. ``intake_ready`` rises within a few cycles.
 
@@ -225,7 +225,7 @@ whose send port's queue has room for the class. A send step's destination is
 its peer (credit counter peer, class) and its send port is ``link_tx``. A
 receive step's destination is local memory (counter 8, class) and its send
 port is ``dma_tx``. The chunks of a step are granted in order, chunk index 0
-first. A step is older than another if it became ready earlier.
+first. A step is older than another if it entered the ready window earlier.
 
 A grant takes one slot, one credit and one queue place in the same cycle,
 and issues one request:
@@ -302,7 +302,7 @@ most 7 cycles after the edge on which the request transferred:
 ================ ===========================================
 Edge after grant Event
 ================ ===========================================
-1                slot chosen, settings read
+1                slot chosen, chunk recorded
 2                request registered at the port
 3                request transfers; source registers beat 0
 4 to 7           beat 0 taken by the receive port
@@ -327,7 +327,7 @@ Window and queue reservation
 
 The ready window has 32 entries and each send queue 16 places, shared by the
 four classes. A class that holds none of them can always take one: a step of
-class c enters the window only if class c already holds an entry or the free
+class c enters the window only if class c holds no entry yet or the free
 entries outnumber the classes that hold none, and the send queues follow the
 same rule. Ready steps wait in one queue for each class, so a step of one
 class passes steps of another that cannot enter. Within a class, steps enter
