@@ -1,0 +1,27 @@
+// Reset synchronizer
+module ccs_reset_sync (
+  input  wire clk,
+  input  wire rst_n,
+  input  wire test_mode,
+  output wire reset,
+  output wire reset_n
+);
+
+  reg stage1;
+  reg stage2;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Take the raw reset in test so scan shift controls every flop
+  assign reset_n = test_mode ? rst_n : stage2;
+  assign reset = ~reset_n;
+
+endmodule
