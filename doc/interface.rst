@@ -200,8 +200,8 @@ Steps and dependencies
 A step is ready when its descriptor has arrived and its dependency count is
 zero. The count starts at the descriptor's ``deps``, and each completion of
 a step that names it as a successor subtracts one. A decrement that arrives
-before the descriptor is kept, so ``deps`` is the number of predecessors whose
-completion had not yet been reported when the descriptor was written.
+before the descriptor is kept, so ``deps`` is the number of predecessors that
+name the step as a successor, whether or not they have completed yet.
 
 You may issue a step number again, or name it as a successor, only after its
 completion has been seen on ``cpl``. The block releases the step's table
@@ -325,7 +325,7 @@ steps run at a lower rate.
 Window and queue reservation
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The ready window has 32 entries and each send queue 16 places, shared by the
+The ready window has 48 entries and each send queue 16 places, shared by the
 four classes. A class that holds none of them can always take one: a step of
 class c enters the window only if class c holds no entry yet or the free
 entries outnumber the classes that hold none, and the send queues follow the
