@@ -1,0 +1,95 @@
+# Team tools and their options
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+TOOL_THREADS := 4
+
+# Slow-corner views
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACROS := fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x28
+slow_libs = $(foreach vt,$(1),\
+    $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+
+# Rewrite a list of inputs only when it changes: file, words
+update_list = printf '%s\n' $(2) | cmp -s - $(1) || printf '%s\n' $(2) > $(1)
+
+# Stop if the RTL changed after synthesis read it
+# The RTL can be edited while a run is in progress, and a reference from newer RTL than the netlist fails the proof.
+check_rtl = sha256sum --check --quiet $(SYNTH_DIR)/rtl.sha256 || { echo "RTL changed since synthesis, run make synth"; exit 1; }
+
+# Synthesis
+# LVT and RVT only. SLVT is left to timing repair in the layout flow.
+SYNTH_LIBS := $(call slow_libs,RVT LVT)
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/aulla_ccs.v
+SYNTH_SDC := constraints/aulla_ccs_func.sdc
+
+$(SYNTH_DIR)/inputs.txt: FORCE
+	@mkdir -p $(@D)
+	@$(call update_list,$@,"$$($(SYNTH) --version)" $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_LIBS) $(MACRO_LIBS) $(TOOL_THREADS))
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_DIR)/inputs.txt
+	@echo "synthesis: $(words $(RTL_FILES)) RTL files into $@"
+	rm -rf $(SYNTH_DIR)/stages
+	@sha256sum $(RTL_FILES) > $(SYNTH_DIR)/rtl.sha256
+	@SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) \
+	    $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(TOOL_THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@$(check_rtl)
+	@grep -E '^(cells|registers|area) ' $(SYNTH_DIR)/results.rpt
+
+# Equivalence
+# The reference is the RTL without scan_out, which the layout flow rewires. Every view of all three Vt flavours is
+# given, because timing repair may use SLVT.
+EQUIV_LIBS := $(call slow_libs,RVT LVT SLVT) $(MACRO_LIBS)
+EQUIV_DIR := build/eqcheck
+EQUIV_BUDGET_S := 1800
+EQUIV_REMOVED_PORTS := scan_out
+comma := ,
+space := $(subst ,, )
+EQUIV_LIBERTY := $(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))
+
+$(EQUIV_DIR)/inputs.txt: FORCE
+	@mkdir -p $(@D)
+	@$(call update_list,$@,"$$($(SYNTH) --version)" "$$($(EQUIV) --version)" $(RTL_FILES) $(EQUIV_LIBS))
+
+$(EQUIV_DIR)/reference.v: $(RTL_FILES) $(SYNTH_NETLIST) $(EQUIV_DIR)/inputs.txt
+	@echo "equivalence: writing the RTL reference"
+	@$(check_rtl)
+	@$(SYNTH) ref --top aulla_ccs $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
+	    --findings $(EQUIV_DIR)/findings.txt -o $@ $(RTL_FILES)
+	@$(check_rtl)
+
+# Prove one netlist against the reference: job name, netlist
+# eqcheck refuses symbolic links and inputs in its own folder, so it runs in the real folder with inputs in in/.
+define equiv_job
+	@echo "equivalence: $(1) netlist $(2)"
+	rm -rf $(EQUIV_DIR)/$(1)
+	mkdir -p $(EQUIV_DIR)/$(1)/in
+	cp $(EQUIV_DIR)/reference.v $(EQUIV_DIR)/reference.v.boxes $(EQUIV_DIR)/$(1)/in/
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/$(1)/in/stages
+	tclsh tools/remove_ports.tcl $(2) $(EQUIV_DIR)/$(1)/in/netlist.v aulla_ccs $(EQUIV_REMOVED_PORTS)
+	@sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
+	    -e 's|@THREADS@|$(TOOL_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' \
+	    tools/eqcheck.yaml.in > $(EQUIV_DIR)/$(1)/job.yaml
+	cd "$$(readlink -f $(EQUIV_DIR)/$(1))" && $(EQUIV) --config job.yaml; status=$$?; \
+	    echo "equivalence: $(1) exit $$status"; test $$status -eq 0
+	touch $(EQUIV_DIR)/$(1)/PASS
+endef
+
+$(EQUIV_DIR)/synth/PASS: $(SYNTH_NETLIST) $(EQUIV_DIR)/reference.v tools/eqcheck.yaml.in tools/remove_ports.tcl
+	$(call equiv_job,synth,$(SYNTH_NETLIST))
+
+# The placed netlist is named by the layout flow's include, which may be read after this one.
+.SECONDEXPANSION:
+$(EQUIV_DIR)/place/PASS: $$(PLACED_NETLIST) $(SYNTH_NETLIST) $(EQUIV_DIR)/reference.v tools/eqcheck.yaml.in \
+    tools/remove_ports.tcl
+	$(call equiv_job,place,$(PLACED_NETLIST))
+
+FORCE:
