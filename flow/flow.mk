@@ -1,0 +1,96 @@
+# Layout stages
+
+OPENROAD ?= openroad
+
+FLOW_DIR := build/flow
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+FLOW_SDC := constraints/aulla_ccs_func.sdc
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
+FLOW_TIMED := $(FLOW_SDC) /opt/signoff/sdc.tcl
+FLOW_LIMITS := signoff/aulla_ccs.limits.toml
+PLACED_NETLIST := $(FLOW_DIR)/6_place.v
+PLACED_DEF := $(FLOW_DIR)/6_place.def
+LAYOUT_IMAGE := runs/layout.png
+FLOW_ENV = PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(FLOW_SDC) \
+    THREADS=$(TOOL_THREADS)
+
+.PHONY: floorplan scan-swap power-grid global-place scan-stitch place layout-check layout-image ci-layout
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+scan-swap: $(FLOW_DIR)/2_scan_swap.odb
+power-grid: $(FLOW_DIR)/3_pdn.odb
+global-place: $(FLOW_DIR)/4_global_place.odb
+scan-stitch: $(FLOW_DIR)/5_scan_stitch.odb
+place: $(FLOW_DIR)/6_place.odb
+
+# Run one stage script and show its own progress lines: log name, script
+define run_stage
+	@mkdir -p $(FLOW_DIR)
+	@echo "layout: $(1) started"
+	@start=$$SECONDS; $(FLOW_ENV) $(PNR) -exit flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/$(1).log; echo "layout: $(1) failed, see $(FLOW_DIR)/$(1).log"; exit 1; }; \
+	    grep -E '^[A-Z][a-z]+( [a-z]+)*: ' $(FLOW_DIR)/$(1).log; \
+	    echo "layout: $(1) done in $$((SECONDS - start)) s"
+endef
+
+# Stage inputs
+# A stage runs again when the content of an input or the router's version changes, because its list of input
+# sums is rewritten only then. A database written again with the same content stops the rebuild there.
+$(FLOW_DIR)/1_floorplan.inputs: $(SYNTH_NETLIST) flow/floorplan.tcl
+$(FLOW_DIR)/2_scan_swap.inputs: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl
+$(FLOW_DIR)/3_pdn.inputs: $(FLOW_DIR)/2_scan_swap.odb flow/pdn.tcl
+$(FLOW_DIR)/4_global_place.inputs: $(FLOW_DIR)/3_pdn.odb flow/global_place.tcl $(FLOW_TIMED)
+$(FLOW_DIR)/5_scan_stitch.inputs: $(FLOW_DIR)/4_global_place.odb flow/scan_stitch.tcl
+$(FLOW_DIR)/6_place.inputs: $(FLOW_DIR)/5_scan_stitch.odb flow/place.tcl $(FLOW_TIMED)
+
+$(FLOW_DIR)/%.inputs: $(FLOW_COMMON) FORCE
+	@mkdir -p $(@D)
+	@$(call update_list,$@,"$$($(PNR) -version)" $(TOOL_THREADS) $$(md5sum $(filter-out FORCE,$^)))
+
+# Stages
+$(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/aulla_ccs.pins &: $(FLOW_DIR)/1_floorplan.inputs
+	$(call run_stage,1_floorplan,floorplan)
+
+$(FLOW_DIR)/2_scan_swap.odb $(FLOW_DIR)/2_scan_swap.def &: $(FLOW_DIR)/2_scan_swap.inputs
+	$(call run_stage,2_scan_swap,scan_swap)
+
+$(FLOW_DIR)/3_pdn.odb $(FLOW_DIR)/3_pdn.def &: $(FLOW_DIR)/3_pdn.inputs
+	$(call run_stage,3_pdn,pdn)
+
+$(FLOW_DIR)/4_global_place.odb $(FLOW_DIR)/4_global_place.def &: $(FLOW_DIR)/4_global_place.inputs
+	$(call run_stage,4_global_place,global_place)
+
+$(FLOW_DIR)/5_scan_stitch.odb $(FLOW_DIR)/5_scan_stitch.def $(FLOW_DIR)/5_scan_stitch.v \
+    $(FLOW_DIR)/aulla_ccs.chains &: $(FLOW_DIR)/5_scan_stitch.inputs
+	$(call run_stage,5_scan_stitch,scan_stitch)
+
+$(FLOW_DIR)/6_place.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOW_DIR)/6_place.inputs
+	$(call run_stage,6_place,place)
+
+# Floorplan and scan check of a layout: DEF, chain list
+define check_floorplan
+	@echo "layout: checking floorplan and scan of $(1)"
+	@PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_NETLIST) LIMITS=$(FLOW_LIMITS) \
+	    CHECK_DEF=$(1) CHAINS=$(2) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(basename $(1))_check.log 2>&1; status=$$?; grep -E '^(check_floorplan|Error)' $(basename $(1))_check.log; \
+	    test $$status -eq 0
+endef
+
+layout-check: $(PLACED_DEF) $(FLOW_DIR)/aulla_ccs.chains
+	$(call check_floorplan,$(PLACED_DEF),$(FLOW_DIR)/aulla_ccs.chains)
+
+# CI: through global placement and the stitch, then the constraint, macro and supply checks and the floorplan
+# check on the stitched layout
+ci-layout: $(FLOW_DIR)/5_scan_stitch.odb $(FLOW_DIR)/5_scan_stitch.def $(FLOW_DIR)/aulla_ccs.chains
+	@echo "layout: checking constraints, macros and supplies of $(FLOW_DIR)/5_scan_stitch.odb"
+	@$(FLOW_ENV) CHECK_DB=$(FLOW_DIR)/5_scan_stitch.odb $(PNR) -exit flow/ci_checks.tcl > $(FLOW_DIR)/ci_checks.log 2>&1; \
+	    status=$$?; grep -E '^Layout check|^Error' $(FLOW_DIR)/ci_checks.log; test $$status -eq 0
+	$(call check_floorplan,$(FLOW_DIR)/5_scan_stitch.def,$(FLOW_DIR)/aulla_ccs.chains)
+
+# Layout picture, drawn by OpenROAD from the placed DEF
+layout-image: $(LAYOUT_IMAGE)
+
+$(LAYOUT_IMAGE): $(PLACED_DEF) flow/layout_image.tcl
+	@echo "layout: drawing $@"
+	@PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_DIR=$(FLOW_DIR) IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=$@ IMAGE_WIDTH=512 \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/layout_image.tcl > $(FLOW_DIR)/layout_image.log 2>&1

@@ -1,0 +1,5 @@
+# Library views
+
+foreach file $liberty_files {
+    read_liberty $file
+}

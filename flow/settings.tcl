@@ -1,0 +1,79 @@
+# Layout settings
+
+# Paths
+set platform_dir $::env(PLATFORM_DIR)
+set flow_dir $::env(FLOW_DIR)
+set design aulla_ccs
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# Libraries at the slow corner (0.63 V, 100 C)
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_masters {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x28}
+set liberty_files {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                   SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+        lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    }
+}
+
+# Keep the macros' views last because the first Liberty file sets the time unit (ps).
+foreach master $macro_masters {
+    lappend liberty_files $platform_dir/lib/NLDM/$master.lib
+}
+
+# Cells that repair may not use. SLVT is held back for the clock tree and the ECO, which count it against the
+# 28% cap. DFFHQx4 and the negative-edge flops have no scan twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* DFFLQ* SDFL* DHLx* DLLx*}
+
+# Floorplan
+set target_utilization 0.53
+set aspect_ratio 1.5
+set core_margin 1.08
+set site_name asap7sc7p5t
+
+# Macros
+set macro_halo 1.08
+set staging_channel 10.0
+
+# Corridor between the staging row and the chunk tables. Both write buses, 2 x 256 bits with slot and beat,
+# cross the middle of the row's south face, and at half of the M2, M4 and M6 tracks they need about 16 um.
+set write_bus_gap 21.6
+
+# Rows and taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_limit 30
+
+# Layers
+set signal_layers M1-M7
+set power_layers {M8 M9}
+set west_east_pin_layers {M4 M6}
+set south_pin_layers {M7 M5}
+
+# Scan
+set chain_count 16
+set pclk_chain 15
+set plain_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$}
+set synchronizer_pattern {(^|[./])u_[A-Za-z0-9_]*sync[A-Za-z0-9_]*[./]}
+
+# Placement
+set place_density 0.62
+
+# Power grid
+set rail_width 0.018
+set strap_width 0.216
+set strap_pitch 10.8
+set macro_strap_pitch 3.6
+set upper_strap_width 1.6
+set upper_strap_spacing 1.0
+set m8_pitch 10.8
+set m9_pitch 21.6
+
+# Via cut pitches that keep V6 and V8 spacing legal in the ASAP7 deck
+set stack_cut_pitch 0.078
+set top_cut_pitch 0.114
+
+# Rows of cuts in an M5 to M8 stack
+set stack_cut_rows 2

@@ -1,0 +1,4 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+001-placement,placement,0.0369,0.0,0.0060,0,-,20050
+002-placement,placement,0.0762,0.0,0.0061,0,-,20057
+003-placement,placement,0.0626,0.0,0.0064,0,-,21047
