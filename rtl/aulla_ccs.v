@@ -1,6 +1,6 @@
 // Aulla-CCS collective chunk scheduler
 module aulla_ccs #(
-  parameter READY_DEPTH = 32
+  parameter READY_DEPTH = 48
 ) (
   input  wire         clk,
   input  wire         rst_n,
