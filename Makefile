@@ -12,6 +12,7 @@ SHELL := /bin/bash
 RTL_FILES := $(sort $(wildcard rtl/*.v rtl/*.sv))
 
 include tools/tools.mk
+include tools/sim.mk
 include flow/flow.mk
 
 .PHONY: lint bench synth equiv-synth equiv-place
@@ -27,7 +28,7 @@ lint:
 	@mkdir -p $(LINT_DIR)
 	printf '%s\n' '`verilator_config' 'lint_off -file "$(LINT_CELLS)"' 'lint_off -rule SPECIFYIGN -file "$(LINT_CELLS)"' \
 	    'lint_off -file "tb/models/*"' > $(LINT_DIR)/waivers.vlt
-	verilator --lint-only -Wall --timescale 1ns/1ps --top-module aulla_ccs $(LINT_DIR)/waivers.vlt $(LINT_MODELS) $(LINT_CELLS) $(RTL_FILES)
+	verilator --lint-only -Wall --timescale 1ns/1ps --top-module aulla_ccs $(LINT_DIR)/waivers.vlt tests/lint_waivers.vlt $(LINT_MODELS) $(LINT_CELLS) $(RTL_FILES)
 	@echo "lint: clean"
 
 # Testbench
@@ -47,3 +48,38 @@ ifeq ($(PLACED_NETLIST),)
 $(error equiv-place needs PLACED_NETLIST from flow/flow.mk)
 endif
 endif
+
+# Continuous integration
+# Each step is its own target so that a failure names the step. The sign-off command judges the function and the
+# early constraints; the layout runs through detailed placement, whose netlist is proved against the RTL.
+CI_DIR := build/ci
+SIGNOFF_CONFIG := signoff/aulla_ccs.toml
+CI_FUNCTION_CHECKS := lock,design,bench,mutants
+DOCS := $(wildcard doc/*.rst) README.rst $(wildcard tb/*.rst) $(wildcard runs/*.rst) $(wildcard tools/*.rst)
+
+.PHONY: ci docs ci-function ci-early
+
+CI_STEPS := docs lint ci-function synth ci-layout place equiv-place ci-early scan-shift scan-shift-case reset-x reset-x-case
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: make $$step"; start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "ci: $$step passed in $$((SECONDS - start)) s"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step FAILED in $$((SECONDS - start)) s"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+docs:
+	@echo "docs: $(words $(DOCS)) files"
+	@for file in $(DOCS); do python3 -m docutils --halt=warning --report=warning $$file /dev/null || exit 1; done
+	@echo "docs: clean"
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
+
+ci-early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early
