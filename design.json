@@ -60,7 +60,20 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=stalls +seed=2",
+      "+test=answers +seed=3",
+      "+test=small +seed=4",
+      "+test=latency +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=apb_reset +seed=7",
+      "+test=reset_sweep +seed=8",
+      "+test=barrier +seed=9",
+      "+test=fault +seed=10",
+      "+test=reject +seed=11",
+      "+test=reserve +seed=12"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/ccs_model_pkg.sv",
