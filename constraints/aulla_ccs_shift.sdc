@@ -17,6 +17,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Hold both resets released because the tester keeps them inactive while it shifts. With test_mode they would
+# otherwise reach every flop and the synchronizers of the other clock, which shift never exercises.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports presetn]
+
 # Drive and load every port
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -40,7 +45,7 @@ set core_edge [at_mean_arrival clk]
 set apb_edge [at_mean_arrival pclk]
 
 # Core ports, with the resets, which the tester drives from its own clock in this mode
-set core_in [get_ports -filter "direction == input" {intake_* dma_* cpl_* link_* credit_* rst_n scan_en test_mode}]
+set core_in [get_ports -filter "direction == input" {intake_* dma_* cpl_* link_* credit_* scan_en test_mode}]
 set core_out [get_ports -filter "direction == output" {intake_* dma_* cpl_* link_* credit_*}]
 for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_in [get_ports "scan_in\[$chain\]"]
@@ -52,7 +57,7 @@ set_output_delay {*}$core_edge -max 4000 $core_out
 set_output_delay {*}$core_edge -min 0 $core_out
 
 # APB ports and chain 15
-set apb_in [get_ports -filter "direction == input" {apb_* presetn scan_in[15]}]
+set apb_in [get_ports -filter "direction == input" {apb_* scan_in[15]}]
 set apb_out [get_ports -filter "direction == output" {apb_* scan_out[15]}]
 set_input_delay {*}$apb_edge -max 4000 $apb_in
 set_input_delay {*}$apb_edge -min 0 $apb_in

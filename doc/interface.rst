@@ -386,7 +386,9 @@ parity bit over its data and its address, so a decoder fault that returns
 another word shows up on read. A parity error in any of them is fatal:
 granting and intake stop, the first error is captured in ``STATUS``, and
 only a core reset clears it. Chunks already granted still finish, and
-completions already queued are still offered. A state or successor error
+completions already queued are still offered. A step whose successor list
+fails parity is not offered, because its communicator and status are held
+in that list. A state or successor error
 makes dependency counts untrustworthy, and a settings error is found after
 the grant has taken its resources, so no step can be finished safely.
 

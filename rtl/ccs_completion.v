@@ -74,6 +74,7 @@ module ccs_completion (
   reg  [5:0] walk_step;
   reg  [5:0] walk_comm;
   reg        walk_rejected;
+  reg        walk_bad;
   reg  [3:0] walk_count;
   reg  [3:0] walk_index;
   reg  [47:0] walk_list;
@@ -127,6 +128,7 @@ module ccs_completion (
       walk_step <= 6'd0;
       walk_comm <= 6'd0;
       walk_rejected <= 1'b0;
+      walk_bad <= 1'b0;
       walk_count <= 4'd0;
       walk_index <= 4'd0;
       walk_list <= 48'd0;
@@ -139,6 +141,7 @@ module ccs_completion (
         walk_step <= fetch_step;
         walk_comm <= succ_read_data[57:52];
         walk_rejected <= succ_read_data[58];
+        walk_bad <= succ_bad;
         walk_count <= succ_bad ? 4'd0 : succ_read_data[51:48];
         walk_index <= 4'd0;
         walk_list <= succ_read_data[47:0];
@@ -151,8 +154,11 @@ module ccs_completion (
   end
 
   // Release the step, then offer the completion
+  // A step whose successor word failed parity is not offered, because its communicator and status came from that word.
   assign release_valid = walk_take;
   assign release_step = walk_step;
+
+  wire walk_offer = walk_take & ~walk_bad;
 
   // Output register with one spare entry behind it
   reg       out_valid;
@@ -182,7 +188,7 @@ module ccs_completion (
         out_rejected <= spare_rejected;
         spare_valid <= 1'b0;
       end
-    end else if (walk_take) begin
+    end else if (walk_offer) begin
       if (out_free) begin
         out_valid <= 1'b1;
         out_step <= walk_step;
