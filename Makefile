@@ -83,3 +83,15 @@ ci-function:
 
 ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early
+
+# Whole sign-off
+# Rebuilds the routed block and its GDS, runs the sign-off command, then the project's own checks of what it does
+# not measure. Both parts run even when the first fails, and the target fails if either does.
+SIGNOFF_DIR := build/signoff/aulla_ccs
+SIGNOFF_OWN := clock-report vt-share scan-shift reset-x layout-check
+
+.PHONY: signoff
+signoff: routed
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_DIR) || status=1; \
+	for check in $(SIGNOFF_OWN); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status

@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/aulla_ccs.v"
-def = "build/flow/6_place.def"
+def = "build/flow/9_final.def"
+gds = "build/flow/9_final.gds"
 
 # Modes
 [[mode]]
