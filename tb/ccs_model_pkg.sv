@@ -400,6 +400,7 @@ package ccs_model_pkg;
         return;
       end
       s.next_request++;
+      check_age(s, chunk, cycle);
       foreach (s.preds[i]) begin
         longint pred_at = finished_at(s.preds[i]);
         if (pred_at < 0 || pred_at >= cycle)
@@ -422,6 +423,33 @@ package ccs_model_pkg;
                         outstanding[dest][s.level], dest, s.level, cfg.credit_init[dest][s.level]));
       requests++;
       requests_since_reset++;
+    endfunction
+
+    // A step without predecessors is ready at intake, so it entered the
+    // window before every step of its class taken after it. Steps of one
+    // class and destination meet the same grant conditions, so the older
+    // one must have had all its chunks granted first.
+    function void check_age(ccs_step s, int chunk, longint cycle);
+      foreach (active[n]) begin
+        ccs_step older;
+        if (active[n] < 0 || active[n] == s.id)
+          continue;
+        older = steps[active[n]];
+        if (older.preds.size() != 0 || !older.moves_data() || older.level != s.level || older.dest() != s.dest())
+          continue;
+        if (older.intake_cycle < s.intake_cycle && older.next_request < older.chunks)
+          error($sformatf("request for chunk %0d of %s at cycle %0d while the older %s still had chunk %0d to request",
+                          chunk, name(s), cycle, name(older), older.next_request));
+      end
+    endfunction
+
+    // Count the slots of a class that granted chunks still hold
+    function int slots_held(int level);
+      int count = 0;
+      for (int slot = cfg.class_base[level]; slot < cfg.class_base[level] + cfg.class_size[level]; slot++)
+        if (slot_owner[slot] >= 0)
+          count++;
+      return count;
     endfunction
 
     // Returns the instance id, or -1

@@ -1600,6 +1600,116 @@ module ccs_tb;
       source.hold_class[1] = 0;
       finish_traffic("reserve queue", flow == 1);
     end
+
+    deep_window(0);
+    deep_window(1);
+    class_edges();
+  endtask
+
+  // Start again from a core reset with a new configuration
+  task automatic restart(ccs_config cfg);
+    mid_cycle();
+    core_reset_pulse();
+    expect_clear_refusal();
+    bring_up(cfg);
+    prompt_profile();
+    quiesce("first descriptor");
+  endtask
+
+  function automatic bit drained_except_credits();
+    return host.idle() && intake_id < 0 && model.live_steps() == 0 &&
+           memory_source.pending() == 0 && link_source.pending() == 0;
+  endfunction
+
+  // Fill all 48 window entries, with eight more steps waiting to enter,
+  // while every credit is held back, then return the credits. Each variant
+  // mixes direction, class and chunk count in its own pattern.
+  task automatic deep_window(int variant);
+    int start_requests;
+    bit [31:0] grants_held;
+    bit [31:0] grants_filled;
+    plan_cfg = traffic_config(1, 1);
+    restart(plan_cfg);
+    $display("[%0d] reserve: deep window, variant %0d", cycle, variant);
+
+    // Use up every credit and keep the returns
+    foreach (peer_credits.hold[d, c]) begin
+      peer_credits.hold[d][c] = 1;
+      local_credits.hold[d][c] = 1;
+    end
+    for (int dest = 0; dest < DEST_COUNT; dest++)
+      for (int c = 0; c < CLASS_COUNT; c++) begin
+        ccs_step plug = model.add_step(40 + c, c, dest == LOCAL_DEST, dest % 8, 1);
+        host.add(plug.id);
+      end
+    while (!drained_except_credits())
+      @(posedge clk);
+    reg_read(REG_GRANTS, grants_held);
+
+    // Fill the window and expect no grant
+    start_requests = model.requests;
+    for (int k = 0; k < 56; k++) begin
+      int receive = (variant == 0) ? (k % 3 != 0) : (k % 3 == 0);
+      int chunks = ((k % 2) == variant) ? 2 + (k / 2) % 2 : 1;
+      ccs_step s = model.add_step(k % 16, (k + variant) % 4, receive, (k / 4) % 3 + 2 * variant, chunks);
+      host.add(s.id);
+    end
+    while (!host.idle() || intake_id >= 0)
+      @(posedge clk);
+    cycles(100);
+    reg_read(REG_GRANTS, grants_filled);
+    $display("[%0d] reserve: 56 steps taken with every credit held, %0d requests, GRANTS %0d then %0d",
+             cycle, model.requests - start_requests, grants_held, grants_filled);
+    if (model.requests != start_requests || grants_filled != grants_held)
+      fail("reserve: a chunk was granted while every credit was held");
+
+    // Return the credits and let the scoreboard check the grant order
+    peer_credits.clear_holds();
+    local_credits.clear_holds();
+    finish_traffic($sformatf("reserve deep window %0d", variant), 1);
+  endtask
+
+  // Place each class range at an edge of the pool and churn it. Then hold
+  // its answers, and the block must grant until every slot is taken.
+  task automatic class_edges();
+    int base[CLASS_COUNT] = '{0, 61, 128, 250};
+    int size[CLASS_COUNT] = '{5, 3, 4, 6};
+    plan_cfg = traffic_config(16, 16);
+    foreach (base[c]) begin
+      plan_cfg.class_base[c] = base[c];
+      plan_cfg.class_size[c] = size[c];
+    end
+    restart(plan_cfg);
+    for (int c = 0; c < CLASS_COUNT; c++) begin
+      int held;
+      $display("[%0d] reserve: class %0d on slots %0d to %0d", cycle, c, base[c], base[c] + size[c] - 1);
+
+      // Space the steps out, so that slots return while others are free
+      intake_gap_pct = 90;
+      for (int i = 0; i < 60; i++) begin
+        ccs_step s = model.add_step(20 + i % 8, c, rng.below(2), rng.below(8), rng.between(1, 2));
+        host.add(s.id);
+      end
+      quiesce("reserve class churn");
+      intake_gap_pct = 0;
+
+      // Hold the answers and expect every slot to be taken
+      memory_source.hold_class[c] = 1;
+      link_source.hold_class[c] = 1;
+      for (int i = 0; i < 6; i++) begin
+        ccs_step s = model.add_step(30 + i, c, i % 2, i, 3);
+        host.add(s.id);
+      end
+      cycles(300);
+      held = model.slots_held(c);
+      $display("[%0d] reserve: class %0d holds %0d of its %0d slots while its answers are held", cycle, c, held, size[c]);
+      if (held != size[c])
+        fail($sformatf("reserve: class %0d holds %0d of its %0d slots with ready steps, credits and queue places to spare",
+                       c, held, size[c]));
+      memory_source.hold_class[c] = 0;
+      link_source.hold_class[c] = 0;
+      finish_traffic("reserve class edge", c == CLASS_COUNT - 1);
+    end
   endtask
 
   task automatic test_barrier();
