@@ -5,16 +5,23 @@ OPENROAD ?= openroad
 FLOW_DIR := build/flow
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FLOW_SDC := constraints/aulla_ccs_func.sdc
+FLOW_SHIFT_SDC := constraints/aulla_ccs_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
 FLOW_TIMED := $(FLOW_SDC) /opt/signoff/sdc.tcl
+FLOW_MODES := $(FLOW_TIMED) $(FLOW_SHIFT_SDC) flow/corners.tcl
 FLOW_LIMITS := signoff/aulla_ccs.limits.toml
 PLACED_NETLIST := $(FLOW_DIR)/6_place.v
 PLACED_DEF := $(FLOW_DIR)/6_place.def
+FINAL_NETLIST := $(FLOW_DIR)/9_final.v
+FINAL_DEF := $(FLOW_DIR)/9_final.def
+FINAL_GDS := $(FLOW_DIR)/9_final.gds
+ROUTE_THREADS := 8
 LAYOUT_IMAGE := runs/layout.png
 FLOW_ENV = PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(FLOW_SDC) \
-    THREADS=$(TOOL_THREADS)
+    SHIFT_SDC=$(FLOW_SHIFT_SDC) THREADS=$(TOOL_THREADS)
 
-.PHONY: floorplan scan-swap power-grid global-place scan-stitch place layout-check layout-image ci-layout
+.PHONY: floorplan scan-swap power-grid global-place scan-stitch place layout-check layout-image ci-layout \
+    cts route final gds routed clock-report vt-share
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan-swap: $(FLOW_DIR)/2_scan_swap.odb
@@ -22,12 +29,17 @@ power-grid: $(FLOW_DIR)/3_pdn.odb
 global-place: $(FLOW_DIR)/4_global_place.odb
 scan-stitch: $(FLOW_DIR)/5_scan_stitch.odb
 place: $(FLOW_DIR)/6_place.odb
+cts: $(FLOW_DIR)/7_cts.odb
+route: $(FLOW_DIR)/8_route.odb
+final: $(FINAL_NETLIST)
+gds: $(FINAL_GDS)
+routed: final gds clock-report vt-share layout-image
 
-# Run one stage script and show its own progress lines: log name, script
+# Run one stage script and show its own progress lines: log name, script, settings in its environment
 define run_stage
 	@mkdir -p $(FLOW_DIR)
 	@echo "layout: $(1) started"
-	@start=$$SECONDS; $(FLOW_ENV) $(PNR) -exit flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+	@start=$$SECONDS; $(FLOW_ENV) $(3) $(PNR) -exit flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/$(1).log; echo "layout: $(1) failed, see $(FLOW_DIR)/$(1).log"; exit 1; }; \
 	    grep -E '^[A-Z][a-z]+( [a-z]+)*: ' $(FLOW_DIR)/$(1).log; \
 	    echo "layout: $(1) done in $$((SECONDS - start)) s"
@@ -42,6 +54,9 @@ $(FLOW_DIR)/3_pdn.inputs: $(FLOW_DIR)/2_scan_swap.odb flow/pdn.tcl
 $(FLOW_DIR)/4_global_place.inputs: $(FLOW_DIR)/3_pdn.odb flow/global_place.tcl $(FLOW_TIMED)
 $(FLOW_DIR)/5_scan_stitch.inputs: $(FLOW_DIR)/4_global_place.odb flow/scan_stitch.tcl
 $(FLOW_DIR)/6_place.inputs: $(FLOW_DIR)/5_scan_stitch.odb flow/place.tcl $(FLOW_TIMED)
+$(FLOW_DIR)/7_cts.inputs: $(FLOW_DIR)/6_place.odb flow/cts.tcl $(FLOW_MODES)
+$(FLOW_DIR)/8_route.inputs: $(FLOW_DIR)/7_cts.odb flow/route.tcl $(FLOW_MODES)
+$(FLOW_DIR)/9_final.inputs: $(FLOW_DIR)/8_route.odb flow/finish.tcl
 
 $(FLOW_DIR)/%.inputs: $(FLOW_COMMON) FORCE
 	@mkdir -p $(@D)
@@ -67,6 +82,34 @@ $(FLOW_DIR)/5_scan_stitch.odb $(FLOW_DIR)/5_scan_stitch.def $(FLOW_DIR)/5_scan_s
 $(FLOW_DIR)/6_place.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOW_DIR)/6_place.inputs
 	$(call run_stage,6_place,place)
 
+$(FLOW_DIR)/7_cts.odb $(FLOW_DIR)/7_cts.def &: $(FLOW_DIR)/7_cts.inputs
+	$(call run_stage,7_cts,cts)
+
+# Detailed routing takes most of the flow's time, so it gets the whole thread budget of a layout job.
+$(FLOW_DIR)/8_route.odb $(FLOW_DIR)/8_route.def &: $(FLOW_DIR)/8_route.inputs
+	$(call run_stage,8_route,route,THREADS=$(ROUTE_THREADS))
+
+$(FLOW_DIR)/9_final.odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(FLOW_DIR)/9_final.inputs
+	$(call run_stage,9_final,finish)
+
+# GDS, merged by KLayout from the final DEF and the kit's cell layouts
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	@echo "layout: merging $@"
+	@start=$$SECONDS; PLATFORM_DIR=$(FLOW_PLATFORM) $(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ > $(FLOW_DIR)/9_gds.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/9_gds.log; echo "layout: GDS merge failed, see $(FLOW_DIR)/9_gds.log"; exit 1; }; \
+	    grep -E '^GDS: ' $(FLOW_DIR)/9_gds.log; echo "layout: GDS done in $$((SECONDS - start)) s"
+
+# Clock insertion and skew at SS over flops and macro clock pins, and the SLVT share of the standard cells
+clock-report: $(FLOW_DIR)/9_final.odb
+	@echo "layout: measuring the clocks of $<"
+	@$(FLOW_ENV) CLOCK_DB=$< $(PNR) -exit scripts/clock_report.tcl > $(FLOW_DIR)/clock_report.log 2>&1; \
+	    status=$$?; grep -E '^(clock_report|Error)' $(FLOW_DIR)/clock_report.log; test $$status -eq 0
+
+vt-share: $(FLOW_DIR)/9_final.odb
+	@echo "layout: counting the SLVT cells of $<"
+	@$(FLOW_ENV) VT_DB=$< $(PNR) -exit scripts/vt_share.tcl > $(FLOW_DIR)/vt_share.log 2>&1; \
+	    status=$$?; grep -E '^(vt_share|Error)' $(FLOW_DIR)/vt_share.log; test $$status -eq 0
+
 # Floorplan and scan check of a layout: DEF, chain list
 define check_floorplan
 	@echo "layout: checking floorplan and scan of $(1)"
@@ -87,10 +130,10 @@ ci-layout: $(FLOW_DIR)/5_scan_stitch.odb $(FLOW_DIR)/5_scan_stitch.def $(FLOW_DI
 	    status=$$?; grep -E '^Layout check|^Error' $(FLOW_DIR)/ci_checks.log; test $$status -eq 0
 	$(call check_floorplan,$(FLOW_DIR)/5_scan_stitch.def,$(FLOW_DIR)/aulla_ccs.chains)
 
-# Layout picture, drawn by OpenROAD from the placed DEF
+# Layout picture, drawn by OpenROAD from the final DEF
 layout-image: $(LAYOUT_IMAGE)
 
-$(LAYOUT_IMAGE): $(PLACED_DEF) flow/layout_image.tcl
+$(LAYOUT_IMAGE): $(FINAL_DEF) flow/layout_image.tcl
 	@echo "layout: drawing $@"
-	@PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_DIR=$(FLOW_DIR) IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=$@ IMAGE_WIDTH=512 \
+	@PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_DIR=$(FLOW_DIR) IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ IMAGE_WIDTH=512 \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/layout_image.tcl > $(FLOW_DIR)/layout_image.log 2>&1

@@ -77,3 +77,47 @@ set top_cut_pitch 0.114
 
 # Rows of cuts in an M5 to M8 stack
 set stack_cut_rows 2
+
+# Fast corner (0.77 V, 0 C). The macros have one view, which serves both corners.
+set fast_liberty_files [lmap file $liberty_files { string map {_SS_ _FF_} $file }]
+
+# Clock tree
+set clock_wire_layer M5
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set trunk_segments 4
+set root_buffer BUFx12f_ASAP7_75t_SL
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set tree_max_skew 40
+
+# Macro clock buffers. Each is fed from one of the nearest tree nets that arrive between 150 ps and 20 ps ahead of
+# the mean flop, and gets a second buffer if it still comes 20 ps early.
+set macro_clock_buffer BUFx6f_ASAP7_75t_SL
+set macro_buffer_delay 20
+set macro_feed_window 150
+set macro_feed_tries 16
+set macro_buffer_drop 10.8
+set macro_early_limit 20
+
+# Timing repair after the tree, in ps
+set setup_margin 0
+set hold_margin 5
+set route_hold_margin 10
+
+# Routing
+set clock_layers M4-M7
+set routing_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Global routing capacity kept free at the top of the staging macros' pin columns
+set staging_master fakeram_256x128
+set pin_column_layer M6
+set pin_column_margin 5.0
+set pin_column_depth 16.0
+set pin_column_adjustment 0.5
+
+# Limits of the clock and SLVT scripts. Clock figures are in ps at SS over flops and macro clock pins, and the
+# SLVT share counts standard cells without fill, decap and taps.
+set insertion_limit 350
+set skew_limit 80
+set slvt_limit 0.28

@@ -2,3 +2,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 001-placement,placement,0.0369,0.0,0.0060,0,-,20050
 002-placement,placement,0.0762,0.0,0.0061,0,-,20057
 003-placement,placement,0.0626,0.0,0.0064,0,-,21047
+004-clock-tree,clock tree,0.0329,0.0,0.0050,-,-,21166
+005-routing,routing,0.0293,0.0,0.0026,5437,600,21520
+006-routed,routing,0.0476,0.0,0.0043,3874,0,21384

@@ -1,0 +1,336 @@
+# Clock tree
+
+source [file dirname [info script]]/settings.tcl
+set_thread_count $thread_count
+source [file dirname [info script]]/corners.tcl
+read_db $flow_dir/6_place.odb
+define_mode_scenes func $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Estimate clock wires on the upper layers that the trunk and the upper tree take, not on the platform's mean
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Find the centre of the core clock's sinks, the flops behind the clock gates included
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set gated [[$inst findITerm GCLK] getNet]
+            if {$gated ne "NULL"} {
+                lappend sinks {*}[clock_sinks $gated]
+            }
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set sink_x 0.0
+set sink_y 0.0
+set sinks [clock_sinks $port_net]
+foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    set sink_x [expr {$sink_x + [$box xCenter]}]
+    set sink_y [expr {$sink_y + [$box yCenter]}]
+}
+set centre_x [expr {$sink_x / [llength $sinks]}]
+set centre_y [expr {$sink_y / [llength $sinks]}]
+
+# Pull the centre out of any macro and its halo, to the nearest edge, because the tree's root must stand in a row
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x_min [expr {[$box xMin] - $halo}]
+    set x_max [expr {[$box xMax] + $halo}]
+    set y_min [expr {[$box yMin] - $halo}]
+    set y_max [expr {[$box yMax] + $halo}]
+    if {$centre_x > $x_min && $centre_x < $x_max && $centre_y > $y_min && $centre_y < $y_max} {
+        set moves [list [list [expr {$centre_x - $x_min}] x $x_min] [list [expr {$x_max - $centre_x}] x $x_max] \
+            [list [expr {$centre_y - $y_min}] y $y_min] [list [expr {$y_max - $centre_y}] y $y_max]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance axis edge
+        set centre_$axis $edge
+    }
+}
+puts [format "Clock tree: %d sinks of clk, trunk ends at (%.1f, %.1f) um" [llength $sinks] \
+    [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
+
+# Take the macro clock pins off the clock. The tree builder would give the macros a tree of their own, whose
+# arrival lies far from the flops', so they join the register tree once it is built.
+set macro_clock_pins {}
+foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+        $iterm disconnect
+    }
+}
+puts "Clock tree: [llength $macro_clock_pins] macro clock pins taken off clk"
+
+# Buffer the trunk from the corner pin to the centre, in equal segments. A buffer goes in after the driver of the
+# net that holds the loads, so that net moves on down the chain and ends as the root of the tree.
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set pin_x [$pin_box xCenter]
+set pin_y [$pin_box yCenter]
+set root_net [$port_net getName]
+set trunk_buffers {}
+for {set segment 0} {$segment < $trunk_segments} {incr segment} {
+    set share [expr {double($segment) / $trunk_segments}]
+    set x [expr {($pin_x + $share * ($centre_x - $pin_x)) / $dbu}]
+    set y [expr {($pin_y + $share * ($centre_y - $pin_y)) / $dbu}]
+    set buffer [insert_buffer -buffer_cell $trunk_buffer -net $root_net -location [list $x $y] \
+        -buffer_name clock_trunk -net_name clock_trunk]
+    lappend trunk_buffers [get_full_name $buffer]
+    set root_net [[[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] getName]
+}
+set trunk_nets [lmap name $trunk_buffers { [[[$block findInst $name] findITerm A] getNet] getName }]
+detailed_placement
+
+# Keep the trunk out of the builder's hands, which otherwise gathers its buffers at the root and buffers the port
+# again
+set_dont_touch [get_cells $trunk_buffers]
+set_dont_touch [get_nets $trunk_nets]
+puts "Clock tree: trunk of $trunk_segments $trunk_buffer on [join $trunk_nets {, }], root net $root_net"
+
+# Build the trees of clk and pclk below the trunk with a bound on skew, which the builder otherwise spends on
+# timing. The tree may use SLVT, which the repairs may not.
+unset_dont_use [get_lib_cells $tree_buffers]
+clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -max_skew $tree_max_skew
+set_dont_use $dont_use_cells
+foreach name $trunk_buffers {
+    set box [[$block findInst $name] getBBox]
+    puts [format "Clock tree: trunk buffer %s at (%.1f, %.1f) um" $name [expr {[$box xMin] / double($dbu)}] \
+        [expr {[$box yMin] / double($dbu)}]]
+}
+
+# Follow a clock net back to its port, and tell whether a clock gate lies on the way
+proc clock_root {net} {
+    set gated 0
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            return [list [$bterm getName] $gated]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return {}
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            set gated 1
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$net eq "NULL"} {
+            return {}
+        }
+    }
+}
+
+# Collect the ungated nets of the clk tree below the trunk, each with its driver's place
+set tree_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getName] in $trunk_nets || [clock_root $net] ne {clk 0}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend tree_nets [list $net [$iterm getInst] [$box xCenter] [$box yCenter]]
+        }
+    }
+}
+
+# Time the tree alone, for the mean flop arrival and the arrival at each tree net
+estimate_parasitics -placement
+set flop_arrivals {}
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend flop_arrivals [get_property $pin arrival_max_rise]
+    }
+}
+set target [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+puts [format "Clock tree: mean flop arrival %.1f ps" $target]
+set candidates {}
+foreach entry $tree_nets {
+    lassign $entry net driver x y
+    set pin [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == output"]
+    lappend candidates [list $net [get_property $pin arrival_max_rise] $x $y]
+}
+
+# Give each macro a clock buffer of its own beside its clock pins, outside the halo on the pins' side. It stands a
+# little below the pins, because the staging macros' clock pins lie at the top of their pin columns, where the
+# router is shortest of tracks.
+set macro_buffers {}
+foreach inst_name [lsort -unique [lmap entry $macro_clock_pins { lindex $entry 0 }]] {
+    set inst [$block findInst $inst_name]
+    set macro_box [$inst getBBox]
+    set terms [lmap entry $macro_clock_pins { expr {[lindex $entry 0] eq $inst_name ? [lindex $entry 1] : [continue]} }]
+    set pin_box [[$inst findITerm [lindex $terms 0]] getBBox]
+    set y [expr {max([$pin_box yCenter] - round($macro_buffer_drop * $dbu), [[$block getCoreArea] yMin])}]
+    if {[$pin_box xCenter] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xCenter]} {
+        set x [expr {[$macro_box xMin] - $halo - $dbu}]
+    } else {
+        set x [expr {[$macro_box xMax] + $halo + $dbu}]
+    }
+    set net [odb::dbNet_create $block "${inst_name}_clock"]
+    $net setSigType CLOCK
+    foreach term $terms {
+        [$inst findITerm $term] connect $net
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "${inst_name}_clock_buffer"]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    lappend macro_buffers [list $inst_name $buffer $x $y]
+}
+detailed_placement
+
+# Drive each macro buffer from the tree net that brings the macro's pins nearest the mean flop arrival. The nearest
+# nets that arrive early enough are each timed in turn, and a second pass sees the loads of all the others.
+proc macro_arrival {inst_name} {
+    set latest 0
+    foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"] {
+        if {[get_full_name [get_nets -of_objects $pin]] eq "${inst_name}_clock"} {
+            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        }
+    }
+    return $latest
+}
+set used {}
+for {set pass 0} {$pass < 2} {incr pass} {
+    foreach entry $macro_buffers {
+        lassign $entry inst_name buffer x y
+        set current [[$buffer findITerm A] getNet]
+        set nearest {}
+        foreach candidate $candidates {
+            lassign $candidate net arrival net_x net_y
+            if {$arrival < $target - $macro_feed_window || $arrival > $target - $macro_buffer_delay} {
+                continue
+            }
+            if {$net ne $current && [dict exists $used $net]} {
+                continue
+            }
+            lappend nearest [list [expr {abs($net_x - $x) + abs($net_y - $y)}] $net]
+        }
+        set best ""
+        foreach choice [lrange [lsort -real -index 0 $nearest] 0 [expr {$macro_feed_tries - 1}]] {
+            set net [lindex $choice 1]
+            [$buffer findITerm A] connect $net
+            estimate_parasitics -placement
+            set miss [expr {abs([macro_arrival $inst_name] - $target)}]
+            if {$best eq "" || $miss < $best_miss} {
+                set best $net
+                set best_miss $miss
+            }
+        }
+        [$buffer findITerm A] connect $best
+        dict unset used $current
+        dict set used $best 1
+    }
+}
+estimate_parasitics -placement
+
+# Where even the best net leaves a macro early, add a second buffer in front of its pins for the delay
+foreach entry $macro_buffers {
+    lassign $entry inst_name buffer x y
+    if {[macro_arrival $inst_name] < $target - $macro_early_limit} {
+        insert_buffer -buffer_cell $macro_clock_buffer -net ${inst_name}_clock \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name ${inst_name}_clock_delay -net_name ${inst_name}_clock_delayed
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach entry $macro_buffers {
+    lassign $entry inst_name buffer
+    puts [format "Clock tree: %s clocked at %.1f ps from %s" $inst_name [macro_arrival $inst_name] \
+        [[[$buffer findITerm A] getNet] getName]]
+}
+
+# Take the port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC)
+estimate_parasitics -placement
+puts [format "Clock tree: before repair, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+
+# Repair setup, then hold at both corners in functional mode
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Repair hold in shift mode too, where every scan flop's SI is live. Its scenes stay for the rest of the stage.
+define_mode_scenes shift $::env(SHIFT_SDC)
+estimate_parasitics -placement
+puts [format "Clock tree: shift mode before repair, hold WNS %.1f ps at SS, %.1f ps at FF" \
+    [worst_slack -min -scene shift_slow] [worst_slack -min -scene shift_fast]]
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement
+global_connect
+
+write_db $flow_dir/7_cts.odb
+write_def $flow_dir/7_cts.def
+
+# Report the buffer tree of scan_en, which placement built with the test controls' case analysis lifted
+set tree_buffers_seen 0
+set tree_levels 0
+set tree_loads 0
+set largest_fanout 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        set largest_fanout [expr {max($largest_fanout, [llength $loads])}]
+        foreach iterm $loads {
+            if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                incr tree_buffers_seen
+                lappend next [[[$iterm getInst] findITerm Y] getNet]
+            } else {
+                incr tree_loads
+            }
+        }
+    }
+    if {[llength $next]} {
+        incr tree_levels
+    }
+    set nets $next
+}
+puts "Clock tree: scan_en tree of $tree_buffers_seen buffers in $tree_levels levels, $tree_loads loads,\
+    largest fanout $largest_fanout"
+
+# Report each scene
+estimate_parasitics -placement
+report_design_area
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+    puts [format "Clock tree: %-10s setup WNS %7.1f ps, TNS %9.1f ps, hold WNS %6.1f ps, TNS %7.1f ps" $scene \
+        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+        [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+}
+puts [format "Clock tree: area %.1f um2 with the macros, %d instances" [expr {[rsz::design_area] * 1e12}] \
+    [llength [$block getInsts]]]
+report_checks -path_delay max -scene func_slow -group_path_count 3 -fields {fanout capacitance slew} -digits 1 \
+    > $flow_dir/7_cts_timing.rpt
+report_checks -path_delay min -scene func_fast -group_path_count 3 -fields {fanout capacitance slew} -digits 1 \
+    >> $flow_dir/7_cts_timing.rpt
+report_checks -path_delay max -scene shift_slow -group_path_count 3 -digits 1 >> $flow_dir/7_cts_timing.rpt
