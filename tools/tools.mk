@@ -2,6 +2,7 @@
 
 SYNTH := gatesyn
 PNR := laypnr
+PNR_HOOKS := tools/pnr_hooks.tcl
 SIM := poppy
 EQUIV := eqcheck
 TOOL_THREADS := 4
