@@ -108,7 +108,8 @@ puts "Clock tree: trunk of $trunk_segments $trunk_buffer on [join $trunk_nets {,
 # Build the trees of clk and pclk below the trunk with a bound on skew, which the builder otherwise spends on
 # timing. The tree may use SLVT, which the repairs may not.
 unset_dont_use [get_lib_cells $tree_buffers]
-clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -max_skew $tree_max_skew
+source $::env(PNR_HOOKS)
+build_clock_tree $root_buffer $tree_buffers $tree_max_skew
 set_dont_use $dont_use_cells
 foreach name $trunk_buffers {
     set box [[$block findInst $name] getBBox]

@@ -18,7 +18,7 @@ FINAL_GDS := $(FLOW_DIR)/9_final.gds
 ROUTE_THREADS := 8
 LAYOUT_IMAGE := runs/layout.png
 FLOW_ENV = PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(FLOW_SDC) \
-    SHIFT_SDC=$(FLOW_SHIFT_SDC) THREADS=$(TOOL_THREADS)
+    SHIFT_SDC=$(FLOW_SHIFT_SDC) THREADS=$(TOOL_THREADS) PNR_HOOKS=$(PNR_HOOKS)
 
 .PHONY: floorplan scan-swap power-grid global-place scan-stitch place layout-check layout-image ci-layout \
     cts route final gds routed clock-report vt-share
@@ -54,7 +54,7 @@ $(FLOW_DIR)/3_pdn.inputs: $(FLOW_DIR)/2_scan_swap.odb flow/pdn.tcl
 $(FLOW_DIR)/4_global_place.inputs: $(FLOW_DIR)/3_pdn.odb flow/global_place.tcl $(FLOW_TIMED)
 $(FLOW_DIR)/5_scan_stitch.inputs: $(FLOW_DIR)/4_global_place.odb flow/scan_stitch.tcl
 $(FLOW_DIR)/6_place.inputs: $(FLOW_DIR)/5_scan_stitch.odb flow/place.tcl $(FLOW_TIMED)
-$(FLOW_DIR)/7_cts.inputs: $(FLOW_DIR)/6_place.odb flow/cts.tcl $(FLOW_MODES)
+$(FLOW_DIR)/7_cts.inputs: $(FLOW_DIR)/6_place.odb flow/cts.tcl $(FLOW_MODES) $(PNR_HOOKS)
 $(FLOW_DIR)/8_route.inputs: $(FLOW_DIR)/7_cts.odb flow/route.tcl $(FLOW_MODES)
 $(FLOW_DIR)/9_final.inputs: $(FLOW_DIR)/8_route.odb flow/finish.tcl
 

@@ -12,6 +12,9 @@ set_dont_use $dont_use_cells
 # because repair leaves a net under case analysis with all its loads, and scan_en reaches every scan flop.
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
+
+# Put a buffer on every port so that no port meets logic directly
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 $test_controls
