@@ -54,7 +54,7 @@ endif
 # early constraints; the layout runs through detailed placement, whose netlist is proved against the RTL.
 CI_DIR := build/ci
 SIGNOFF_CONFIG := signoff/aulla_ccs.toml
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 DOCS := $(wildcard doc/*.rst) README.rst $(wildcard tb/*.rst) $(wildcard runs/*.rst) $(wildcard tools/*.rst)
 
 .PHONY: ci docs ci-function ci-early
