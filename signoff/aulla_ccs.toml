@@ -87,4 +87,4 @@ stage = "layout"
 reason = "scan chains are swapped and stitched after the floorplan and the first placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
