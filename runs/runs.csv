@@ -5,3 +5,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 004-clock-tree,clock tree,0.0329,0.0,0.0050,-,-,21166
 005-routing,routing,0.0293,0.0,0.0026,5437,600,21520
 006-routed,routing,0.0476,0.0,0.0043,3874,0,21384
+007-first-signoff,sign-off,0.0572,0.0,0.0019,3874,9,21345
+008-second-signoff,sign-off,0.0687,0.0,0.0097,4095,0,21313
