@@ -56,15 +56,15 @@ add_pdn_connect -grid staging -layers {M4 M5}
 add_pdn_connect -grid staging -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_cut_rows
 
 # Table macros: their own M5 straps too, because an 8.36 um register file can fall between two core straps. Their
-# stacks are held to two rows of cuts as well, because a full stack leaves an M6 landing 1.5 um tall, over the
-# kit's 640 nm limit on the width of M6 across its direction (DRC rule M6.W.2, seen over the step tables).
+# stacks are held to a few rows of cuts, because a full stack leaves an M6 landing 1.5 um tall, over the kit's
+# 640 nm limit on the width of M6 across its direction (DRC rule M6.W.2, seen over the step tables).
 set table_masters [lsearch -all -inline -not -exact $macro_masters $staging_master]
 define_pdn_grid -name tables -macro -cells $table_masters -orient {R0 MY} -voltage_domains Core \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid tables -layer M5 -width $strap_width -pitch $macro_strap_pitch \
     -offset [expr {$macro_strap_pitch / 4}]
 add_pdn_connect -grid tables -layers {M4 M5}
-add_pdn_connect -grid tables -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_cut_rows
+add_pdn_connect -grid tables -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $table_cut_rows
 
 pdngen
 

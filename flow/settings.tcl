@@ -78,6 +78,10 @@ set top_cut_pitch 0.114
 # Rows of cuts in an M5 to M8 stack
 set stack_cut_rows 2
 
+# Rows of cuts in the table macros' stacks. Six rows keep the M6 landing near 0.5 um, under the 640 nm of rule
+# M6.W.2, and give each register file three times the cuts of two rows, which left 2.48% of static drop on VSS.
+set table_cut_rows 6
+
 # Fast corner (0.77 V, 0 C). The macros have one view, which serves both corners.
 set fast_liberty_files [lmap file $liberty_files { string map {_SS_ _FF_} $file }]
 
