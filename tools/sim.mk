@@ -85,3 +85,8 @@ reset-x-case: $(SIM_CELLS)
 	cp -r rtl $(CASE_DIR)/reset_x/rtl
 	patch -s -p1 -d $(CASE_DIR)/reset_x < tests/cases/apb_slverr_reset.patch
 	$(call expect_failure,reset-x,$(BROKEN_RESET_SETTINGS),reset x,$(CASE_DIR)/reset_x/sim.log)
+
+# Testbench runs in the team's simulator, beside the Verilator build that sign-off uses
+.PHONY: bench-sim
+bench-sim:
+	BENCH_SIM=simulator SIMULATOR=$(SIM) SIMULATOR_ARGS="sim --top ccs_tb" BENCH_DIR=$(SIM_DIR)/bench tests/run_bench.sh
