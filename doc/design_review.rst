@@ -97,17 +97,17 @@ the top-level testbench (``+test=NAME``), listed in the testbench guide.
      - The ECO budget checked per round lets two rounds of 2.5% change 5% of instances.
      - moderate
      - Changed instances are counted against the frozen database, in total over all rounds.
-     - ECO record script (first ECO round)
+     - ECO record script, not written yet because the ECO has not started (listed as pending)
    * - R17
      - Sparse M5 straps can miss a register file, so its supply pins reach no grid.
      - moderate
      - Each macro gets its own M5 straps at a pitch of 4 um or less.
-     - sign-off macros and grid checks on the first full pass
+     - sign-off macros check (every supply pin reaches the grid) and grid check, passed in runs 007 and 008
    * - R18
      - A read select at the port needs 1,536 wires over the staging row, which has 1,312 M6 tracks.
      - minor
      - The read select is an AND-OR stage in each channel, one 256-bit bus per send port; the write buses run along the row's south face.
-     - global-route congestion map of the first routed run
+     - global-route congestion map over the staging row (runs 003 and 005): M6 at 80 to 104% only at the pin columns' tops, where half of M6 is now held back; detailed routing ends with no violation (runs 006 to 008)
    * - R19
      - The cell bar of the limits is twice the estimate, so synthesis could reach 150,000 cells.
      - moderate
@@ -117,7 +117,7 @@ the top-level testbench (``+test=NAME``), listed in the testbench guide.
      - No limit bounds insertion delay or skew, and the sign-off figures count only registers.
      - moderate
      - Not adopted as a limit: the project's own script measures both over flops and macro clock pins, and a miss is listed as pending.
-     - clock script after the tree (first full pass)
+     - own clock script on the routed base: 72.4 ps of skew and 288.8 ps of insertion over flops and macro pins (run 008)
    * - S1
      - Ready window and send queues shared by all classes: a full window of level-1 sends without credits blocks the level-0 send that would release them, so two endpoints hang.
      - serious

@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 VERILATOR=${VERILATOR:-verilator}
-SIMULATOR=${SIMULATOR:-poppy}
+SIMULATOR=${SIMULATOR:-}
 SIMULATOR_ARGS=${SIMULATOR_ARGS:-}
 BENCH_SIM=${BENCH_SIM:-verilator}
 BENCH_DIR=${BENCH_DIR:-build/bench}
@@ -19,6 +19,12 @@ if [ -z "${CELL_MODELS:-}" ]; then
 fi
 if [ -z "$CELL_MODELS" ]; then
   echo "no model of ICGx1_ASAP7_75t_R found; set CELL_MODELS or FLOW_HOME"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+if [ "$BENCH_SIM" != verilator ] && [ -z "$SIMULATOR" ]; then
+  echo "no simulator named; set SIMULATOR, as make bench-sim does"
   echo "0 passed, 1 failed"
   exit 1
 fi
