@@ -1,5 +1,5 @@
 004: clock tree with a trunk and macro clock buffers
-===================================================
+====================================================
 
 What was run
 ------------
