@@ -38,20 +38,18 @@ stripes at 0.096 um and route clean.
 Trials
 ------
 
-================================================= ============= ========= ===============
-Settings                                          Tightest area Router    Where
-                                                                violations
-================================================= ============= ========= ===============
-Full track counts (first route)                   120%          1,158     both
-Quarter of each layer's tracks held back          122%          760       both
-Same, with a time budget for more starts          122%          760       both
-Same, wires allowed off the tracks                122%          760       both
-Quarter held back, chunk table stripes trimmed    122%          97        pair 1 column
-Also half of M6 held back at the column tops,
-clock buffers 10.8 um lower, stripes trimmed      113%          1         none left
-The same with the kit's abstract                  113%          600       chunk tables
-Column tops alone, no quarter held back           113%          1,036     both
-================================================= ============= ========= ===============
+========================================================================================== ============= ================= =============
+Settings                                                                                   Tightest area Router violations Where
+========================================================================================== ============= ================= =============
+Full track counts (first route)                                                            120%          1,158             both
+Quarter of each layer's tracks held back                                                   122%          760               both
+Same, with a time budget for more starts                                                   122%          760               both
+Same, wires allowed off the tracks                                                         122%          760               both
+Quarter held back, chunk table stripes trimmed                                             122%          97                pair 1 column
+Also half of M6 held back at the column tops, clock buffers 10.8 um lower, stripes trimmed 113%          1                 none left
+The same with the kit's abstract                                                           113%          600               chunk tables
+Column tops alone, no quarter held back                                                    113%          1,036             both
+========================================================================================== ============= ================= =============
 
 "Stripes trimmed" is a scratch copy of the chunk tables' abstract whose
 supply stripes start 0.096 um inside the edge, read from the DEF. It removes
