@@ -7,3 +7,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 006-routed,routing,0.0476,0.0,0.0043,3874,0,21384
 007-first-signoff,sign-off,0.0572,0.0,0.0019,3874,9,21345
 008-second-signoff,sign-off,0.0687,0.0,0.0097,4095,0,21313
+009-third-signoff,sign-off,0.0645,0.0,0.0097,4095,1,21313
