@@ -23,3 +23,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 022-base-signoff,sign-off,0.0783,0.0,0.0091,36,0,21594
 023-800-signoff,sign-off,0.0283,0.0,0.0091,36,0,21594
 024-release,sign-off,0.0783,0.0,0.0091,36,0,21594
+025-release-800,sign-off,0.0283,0.0,0.0091,36,0,21594
