@@ -33,7 +33,7 @@ power grid and clock tree:
      - 800 MHz
      - the base's layout, which meets 1.25 ns without ECO changes; every
        target met, not signed off at the frozen check, which stops on a
-       layout equal to its start (run 023)
+       layout equal to its start (run 023, and its release run 025)
 
 Take the base views into the top level first. The 800 MHz views replace
 them once the fabric's own closure at 800 MHz is approved. The ECO round
@@ -408,3 +408,9 @@ handoff`` built the views of both revisions from their routed databases, and
 its checks passed. The models and the abstract were read back into OpenSTA
 and OpenROAD without errors when the rules were first written. No top level
 has used the views yet.
+
+Sign-off's DRC checks a sample of 10 um windows in each run, drawn with a
+weight that grows with the signal wire in the window. Over 35 draws it
+checked 279 of the block's 384 windows, all clean (runs 021 and 026). Most
+of the 105 unchecked windows lie over the staging macros, so run the top
+level's DRC over the block's whole area.

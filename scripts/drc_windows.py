@@ -38,3 +38,8 @@ for folder in sys.argv[1:]:
     covered |= windows
     print(f"drc_windows: {folder}: {len(windows)} windows, {new} not seen before, {len(covered)} of "
           f"{COLUMNS * ROWS} in all")
+
+# Draw the grid, north row first: '#' for a window that some draw covered, '.' for one that none did
+print("drc_windows: covered windows, north row first")
+for row in reversed(range(ROWS)):
+    print("drc_windows: " + "".join("#" if (column, row) in covered else "." for column in range(COLUMNS)))
