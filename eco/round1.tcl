@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
 # Route on the routing stage's layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-set_global_routing_layer_adjustment M6 $m6_adjustment
+set_global_routing_layer_adjustment M6 $route_m6_adjustment
 
 # Repair setup with Vt swaps and sizes first, which add no cells. The 10 ps margin covers the new wires of the
 # touched nets. The last-gasp pass stays off in every repair, because it may change the frozen clock tree.

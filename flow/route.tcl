@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 # quarter of each layer's tracks as taken, which leaves the detailed router room at the macro pins.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-set_global_routing_layer_adjustment M6 $m6_adjustment
+set_global_routing_layer_adjustment M6 $route_m6_adjustment
 
 # Route globally
 global_route -guide_file $flow_dir/8_route.guide -verbose

@@ -135,6 +135,11 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 # west ports take its tracks for access
 set m6_adjustment 0.15
 
+# The routing stage's own global route keeps 10% of M6 in reserve. Over the staging macros the detailed route
+# fills all nine M6 tracks of a 0.57 um gcell row without a violation, and at 15% the global route left single
+# tracks of overflow there. The clock stage keeps 15%, with which its macro feeds were balanced.
+set route_m6_adjustment 0.10
+
 # Limits of the clock and SLVT scripts. Clock figures are in ps at SS over flops and macro clock pins, and the
 # SLVT share counts standard cells without fill, decap and taps.
 set insertion_limit 350
