@@ -410,14 +410,18 @@ leave it:
 Item                                     Figure
 ======================================== ================================
 M6 tracks over the row                   84 / 0.064 = 1,312
-85% of them (global routing reserve)     1,115
-Two write buses and control              512 + about 60 = 572 (51%)
-Read and write buses both over the row   512 + 512 + 60 = 1,084 (97%)
-Read select at the ports                 1,024 + 512 = 1,536 (138%)
+90% of them (global routing reserve)     1,181
+Two write buses and control              512 + about 60 = 572 (48%)
+Read and write buses both over the row   512 + 512 + 60 = 1,084 (92%)
+Read select at the ports                 1,024 + 512 = 1,536 (130%)
 ======================================== ================================
 
 The last row is the layout that the chained select avoids, with the four
-pairs' read data and both write buses crossing the row.
+pairs' read data and both write buses crossing the row. The routing stage
+holds back 10% of M6 and 25% of the other layers. No pin lies on M6, and
+over the macros the detailed router fills all nine M6 tracks of a 0.57 um
+gcell row, while a 15% reserve left single tracks of overflow at the pin
+edges (run 027).
 
 The read buses need about 23 um of height below the row at 60% of the M4
 and M6 tracks (512 / (0.6 x (1 / 0.048 + 1 / 0.064))), so the corridor also
