@@ -1,19 +1,19 @@
 name,figure,value
 aulla_ccs,bench_grants_per_kcycle,500
 aulla_ccs,bench_small_grants_per_kcycle,331
-aulla_ccs,cell_area_um2,9086.56
+aulla_ccs,cell_area_um2,9048.95
 aulla_ccs,core_area_um2,36692.2
 aulla_ccs,die_area_um2,37541.8
 aulla_ccs,excepted_endpoints,7584
 aulla_ccs,exceptions,16
-aulla_ccs,hold_slack_ns,0.009067
+aulla_ccs,hold_slack_ns,0.009233
 aulla_ccs,max_delays_ns,1.25
 aulla_ccs,period_ns,1.3
-aulla_ccs,power_mw,83.7145
-aulla_ccs,setup_slack_ns,0.078267
+aulla_ccs,power_mw,83.786
+aulla_ccs,setup_slack_ns,0.05622
 aulla_ccs,synth_cells,48163
 aulla_ccs,timed_endpoints,50478
-aulla_ccs,wire_length_um,732083
+aulla_ccs,wire_length_um,727566
 aulla_ccs_800,bench_grants_per_kcycle,500
 aulla_ccs_800,bench_small_grants_per_kcycle,331
 aulla_ccs_800,cell_area_um2,9086.56
