@@ -1,5 +1,5 @@
 028: whole sign-off run of the base, M6 reserve of 10%
-=====================================================
+======================================================
 
 What was run
 ------------
