@@ -7,7 +7,7 @@ What was run
 The routed base of commit 211a3fd (run 027), rebuilt by ``make`` in a fresh
 build folder, then the whole sign-off command with ``--record``, which
 rewrote the base's rows of ``runs/signoff.csv``. The RTL is that of the
-freeze, commit 994f1b5. The run took 54 minutes on 8 cores, beside the
+freeze, commit 994f1b5. The run took 43 minutes on 8 cores, beside the
 project's own scripts, the hand-off views and DRC draws. Its output is
 ``runs/signoff/028-summary.txt``.
 
