@@ -97,7 +97,7 @@ the top-level testbench (``+test=NAME``), listed in the testbench guide.
      - The ECO budget checked per round lets two rounds of 2.5% change 5% of instances.
      - moderate
      - Changed instances are counted against the frozen database, in total over all rounds.
-     - ``scripts/eco_count.tcl`` counts the final round against the base: 25 changed instances, 1.4% of the budget, on the base of run 014 (run 015), and none on the current base (run 021); ``make eco-count-case`` shows it failing on a round over budget
+     - ``scripts/eco_count.tcl`` counts the final round against the base: 25 changed instances, 1.4% of the budget, on the base of run 014 (run 015), none on the base of run 021, and 25 again on the current base (run 027); ``make eco-count-case`` shows it failing on a round over budget
    * - R17
      - Sparse M5 straps can miss a register file, so its supply pins reach no grid.
      - moderate
@@ -107,7 +107,7 @@ the top-level testbench (``+test=NAME``), listed in the testbench guide.
      - A read select at the port needs 1,536 wires over the staging row, which has 1,312 M6 tracks.
      - minor
      - The select is an AND-OR chain, one 256-bit bus per send port. As placed, the read buses run along the row's south face and the write buses over the row on M6.
-     - congestion map of the global route guides (``runs/congestion.png``): M6 over the row at 60 to 100%, 30 tracks of overflow left in the corridor below it (run 011), 36 with signal wires from M2 (run 021); detailed routing ends with no violation
+     - congestion map of the global route guides (``runs/congestion.png``): M6 over the row at 60 to 100%, 30 tracks of overflow left in the corridor below it (run 011), 36 with signal wires from M2 (run 021), and none with 10% of M6 in reserve, which the detailed route's use of M6 over the row supports (run 027); detailed routing ends with no violation
    * - R19
      - The cell bar of the limits is twice the estimate, so synthesis could reach 150,000 cells.
      - moderate

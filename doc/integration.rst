@@ -27,20 +27,20 @@ power grid and clock tree:
    * - base
      - 1.30 ns
      - 770 MHz
-     - routed, with GDS, signed off (run 022)
+     - routed, with GDS, signed off (run 028)
    * - 800 MHz
      - 1.25 ns
      - 800 MHz
-     - the base's layout, which meets 1.25 ns without ECO changes; every
-       target met, not signed off at the frozen check, which stops on a
-       layout equal to its start (run 023, and its release run 025)
+     - the base's layout with 25 cells swapped in Vt by the ECO round,
+       with GDS, signed off (run 029)
 
 Take the base views into the top level first. The 800 MHz views replace
 them once the fabric's own closure at 800 MHz is approved. The ECO round
-found the base's layout meeting 1.25 ns and changed no instance, so the two
-revisions have the same GDS, netlist, abstract, parasitics and pin order.
-What you swap are the timing models and the functional constraints, which
-are written for each period.
+swapped 25 cells in Vt and changed nothing else, so the two revisions have
+the same abstract, pin order, outline, macros, power grid, clock tree and
+wires. Their GDS, netlists and timing models differ, and their parasitics
+differ only in the cell names of the swapped cells. The functional
+constraints are written for each period, so swap all of these together.
 
 Hand-off views
 --------------
@@ -218,23 +218,23 @@ script, over flops and macro clock pins, with the late derate:
      - Base (1.30 ns)
      - 800 MHz (1.25 ns)
    * - Insertion delay, latest sink (the state table)
-     - 274.1 ps (run 022)
-     - 274.1 ps (own script, run 023)
+     - 273.4 ps (own script, run 027)
+     - 273.4 ps (own script, run 027)
    * - Insertion delay, earliest sink (a ``dma_rx`` flop)
-     - 237.9 ps (run 022)
-     - 237.9 ps (own script, run 023)
+     - 237.7 ps (own script, run 027)
+     - 237.7 ps (own script, run 027)
    * - Skew over flops and macro clock pins
-     - 36.2 ps (run 022)
-     - 36.2 ps (own script, run 023)
+     - 35.7 ps (own script, run 027)
+     - 35.7 ps (own script, run 027)
    * - Mean arrival at the registers, sign-off, SS
-     - 234.6 ps (run 022)
-     - 234.6 ps (run 023)
+     - 235.3 ps (run 028)
+     - 235.3 ps (run 029)
    * - Limit on insertion delay and on skew
      - 350 ps and 80 ps
      - 350 ps and 80 ps
 
 Insertion at FF is not measured by the script. The timing models carry the
-tree's delay at each corner (247.0 ps at SS and 159.6 ps at FF as the
+tree's delay at each corner (246.4 ps at SS and 159.9 ps at FF as the
 longest clock tree path of the models). The latest sink is a macro
 clock pin, whose load comes from the macro's typical view, so the insertion
 delay and the skew are estimates. The ECO kept the tree, so both revisions
@@ -322,9 +322,9 @@ and its vias down to the pins adds to it.
 =============================== =========================== =================
 Figure                          Base (1.30 ns)              800 MHz (1.25 ns)
 =============================== =========================== =================
-Static drop, VDD                1.22% (run 022)             1.25% (run 023)
-Static drop, VSS                1.62% (run 022)             1.67% (run 023)
-Power in the workload run       83.7 mW (run 022)           85.7 mW (run 023)
+Static drop, VDD                1.22% (run 028)             1.25% (run 029)
+Static drop, VSS                1.62% (run 028)             1.67% (run 029)
+Power in the workload run       83.8 mW (run 028)           85.8 mW (run 029)
 =============================== =========================== =================
 
 The worst node of each net lies at a table macro, VSS at the successor
@@ -401,9 +401,9 @@ Their layouts must be merged at the top level once they exist.
 What was run
 ------------
 
-The base figures come from run 022, the whole sign-off run that signed the
-base off, and the 800 MHz figures from run 023, which passed every check
-but the frozen check, both on the layout of commit c318dd3. ``make
+The base figures come from run 028 and the 800 MHz figures from run 029, the
+whole sign-off runs that signed the two revisions off, on the layout of
+commit 211a3fd and its ECO round. ``make
 handoff`` built the views of both revisions from their routed databases, and
 its checks passed. The models and the abstract were read back into OpenSTA
 and OpenROAD without errors when the rules were first written. No top level

@@ -28,3 +28,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 027-m6-reserve,routing,0.0438,0.0,0.0082,0,0,21557
 028-base-signoff,sign-off,0.0562,0.0,0.0092,0,0,21557
 029-800-signoff,sign-off,0.0228,0.0,0.0092,0,0,21557
+030-release,sign-off,0.0562,0.0,0.0092,0,0,21557
+030-release-800,sign-off,0.0228,0.0,0.0092,0,0,21557
