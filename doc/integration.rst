@@ -410,7 +410,7 @@ and OpenROAD without errors when the rules were first written. No top level
 has used the views yet.
 
 Sign-off's DRC checks a sample of 10 um windows in each run, drawn with a
-weight that grows with the signal wire in the window. Over 37 draws it
-checked 280 of the block's 384 windows, all clean (runs 028 and 031). Most
-of the 104 unchecked windows lie over the staging macros, so run the top
-level's DRC over the block's whole area.
+weight that grows with the signal wire in the window. Over 49 draws it
+checked all 384 windows of the base's GDS, all clean (runs 028, 031 and
+032). The 800 MHz revision's GDS differs only in the Vt of 66 cells, and
+every window that holds them was checked on it (runs 029 and 032).

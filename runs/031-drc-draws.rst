@@ -98,3 +98,12 @@ to 227 um. The
 The 800 MHz revision's GDS differs from the base's only in the Vt layers of
 the 25 swapped cells. It was checked in the default draws of its whole and
 release runs (runs 029 and 030), not in these seed draws.
+
+Correction
+----------
+
+The window counts above came from the first version of
+``scripts/drc_windows.py``, which placed some clips over the staging
+macros on a neighbouring square. Recounted by the corrected script in run
+032, the same 37 draws covered 315 windows, and run 032's draws then
+covered the rest.
