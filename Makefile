@@ -92,10 +92,12 @@ ci-early: $(PLACED_DEF)
 # Whole sign-off
 # Rebuilds the routed base, the 800 MHz revision by its ECO rounds and both GDS, runs the sign-off command on
 # both configurations, then the project's own checks of what it does not measure on both. Every part runs even
-# when one fails, and the target fails if any does.
+# when one fails, and the target fails if any does. SIGNOFF_FLAGS=--record writes both runs' figures to
+# runs/signoff.csv.
 SIGNOFF_DIR := build/signoff/aulla_ccs
 SIGNOFF_800_CONFIG := signoff/aulla_ccs_800.toml
 SIGNOFF_800_DIR := build/signoff/aulla_ccs_800
+SIGNOFF_FLAGS ?=
 SIGNOFF_OWN := clock-report vt-share layout-check equiv-final eco-clock-report eco-vt-share eco-count eco-equiv
 SIGNOFF_SIMS := "scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(SIM_DIR)/scan_shift_base" \
     "scan-shift SCAN_NETLIST=$(ECO_FINAL).v SCAN_DIR=$(SIM_DIR)/scan_shift_800" \
@@ -104,8 +106,8 @@ SIGNOFF_SIMS := "scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(SIM_DIR)/sc
 
 .PHONY: signoff
 signoff: routed eco
-	@status=0; signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_DIR) || status=1; \
-	signoff run $(SIGNOFF_800_CONFIG) -j 8 --out $(SIGNOFF_800_DIR) || status=1; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run $(SIGNOFF_800_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_800_DIR) || status=1; \
 	for check in $(SIGNOFF_OWN); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	for check in $(SIGNOFF_SIMS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
