@@ -67,6 +67,9 @@ $(EQUIV_DIR)/reference.v: $(RTL_FILES) $(SYNTH_NETLIST) $(EQUIV_DIR)/inputs.txt
 	    --findings $(EQUIV_DIR)/findings.txt -o $@ $(RTL_FILES)
 	@$(check_rtl)
 
+# Job files of every proof
+EQUIV_JOB_FILES := tools/eqcheck.yaml.in tools/remove_ports.tcl
+
 # Prove one netlist against the reference: job name, netlist
 # eqcheck refuses symbolic links and inputs in its own folder, so it runs in the real folder with inputs in in/.
 define equiv_job
@@ -84,17 +87,15 @@ define equiv_job
 	touch $(EQUIV_DIR)/$(1)/PASS
 endef
 
-$(EQUIV_DIR)/synth/PASS: $(SYNTH_NETLIST) $(EQUIV_DIR)/reference.v tools/eqcheck.yaml.in tools/remove_ports.tcl
+$(EQUIV_DIR)/synth/PASS: $(SYNTH_NETLIST) $(EQUIV_DIR)/reference.v $(EQUIV_JOB_FILES)
 	$(call equiv_job,synth,$(SYNTH_NETLIST))
 
 # The placed netlist is named by the layout flow's include, which may be read after this one.
 .SECONDEXPANSION:
-$(EQUIV_DIR)/place/PASS: $$(PLACED_NETLIST) $(SYNTH_NETLIST) $(EQUIV_DIR)/reference.v tools/eqcheck.yaml.in \
-    tools/remove_ports.tcl
+$(EQUIV_DIR)/place/PASS: $$(PLACED_NETLIST) $(SYNTH_NETLIST) $(EQUIV_DIR)/reference.v $(EQUIV_JOB_FILES)
 	$(call equiv_job,place,$(PLACED_NETLIST))
 
-$(EQUIV_DIR)/final/PASS: $$(FINAL_NETLIST) $(SYNTH_NETLIST) $(EQUIV_DIR)/reference.v tools/eqcheck.yaml.in \
-    tools/remove_ports.tcl
+$(EQUIV_DIR)/final/PASS: $$(FINAL_NETLIST) $(SYNTH_NETLIST) $(EQUIV_DIR)/reference.v $(EQUIV_JOB_FILES)
 	$(call equiv_job,final,$(FINAL_NETLIST))
 
 FORCE:
