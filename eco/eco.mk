@@ -81,6 +81,5 @@ eco-count-case:
 # Equivalence of each round's netlist with the frozen RTL
 eco-equiv: $(EQUIV_DIR)/eco_round1/PASS
 
-$(EQUIV_DIR)/eco_round1/PASS: $(ECO_DIR)/round1.v $(SYNTH_NETLIST) $(EQUIV_DIR)/reference.v tools/eqcheck.yaml.in \
-    tools/remove_ports.tcl
+$(EQUIV_DIR)/eco_round1/PASS: $(ECO_DIR)/round1.v $(SYNTH_NETLIST) $(EQUIV_DIR)/reference.v $(EQUIV_JOB_FILES)
 	$(call equiv_job,eco_round1,$(ECO_DIR)/round1.v)
