@@ -36,7 +36,8 @@ power grid and clock tree:
 
 Take the base views into the top level first. The 800 MHz views replace
 them once the fabric's own closure at 800 MHz is approved. The ECO round
-swapped 25 cells in Vt and changed nothing else, so the two revisions have
+swapped 25 cells in Vt and refilled the gaps beside them with 41 fill cells
+of other masters, and changed nothing else, so the two revisions have
 the same abstract, pin order, outline, macros, power grid, clock tree and
 wires. Their GDS, netlists and timing models differ, and their parasitics
 differ only in the cell names of the swapped cells. The functional
@@ -220,22 +221,23 @@ script, over flops and macro clock pins, with the late derate:
    * - Insertion delay, latest sink (the state table)
      - 273.4 ps (own script, run 027)
      - 273.4 ps (own script, run 027)
-   * - Insertion delay, earliest sink (a ``dma_rx`` flop)
+   * - Insertion delay, earliest sink (a ``dma_tx`` flop)
      - 237.7 ps (own script, run 027)
      - 237.7 ps (own script, run 027)
    * - Skew over flops and macro clock pins
      - 35.7 ps (own script, run 027)
      - 35.7 ps (own script, run 027)
    * - Mean arrival at the registers, sign-off, SS
-     - 235.3 ps (run 028)
-     - 235.3 ps (run 029)
+     - 235.3 ps (runs 028 and 034)
+     - 235.3 ps (runs 029 and 034)
    * - Limit on insertion delay and on skew
      - 350 ps and 80 ps
      - 350 ps and 80 ps
 
 Insertion at FF is not measured by the script. The timing models carry the
 tree's delay at each corner (246.4 ps at SS and 159.9 ps at FF as the
-longest clock tree path of the models). The latest sink is a macro
+longest clock tree path of the base's models at the smallest input slew,
+run 034). The latest sink is a macro
 clock pin, whose load comes from the macro's typical view, so the insertion
 delay and the skew are estimates. The ECO kept the tree, so both revisions
 have the same clock figures.

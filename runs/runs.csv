@@ -33,3 +33,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 031-drc-draws,drc,-,-,-,0,0,21557
 032-drc-draws,drc,-,-,-,0,0,21557
 033-make-signoff,sign-off,0.0562,0.0,0.0092,0,0,21557
+034-make-signoff-record,sign-off,0.0562,0.0,0.0092,0,0,21557
