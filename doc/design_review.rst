@@ -102,7 +102,7 @@ the top-level testbench (``+test=NAME``), listed in the testbench guide.
      - Sparse M5 straps can miss a register file, so its supply pins reach no grid.
      - moderate
      - Each macro gets its own M5 straps at a pitch of 4 um or less.
-     - sign-off macros check (every supply pin reaches the grid) and grid check, passed in runs 007 and 008
+     - sign-off macros check (every supply pin reaches the grid) and grid check, passed on the current grid in runs 028, 029 and 034
    * - R18
      - A read select at the port needs 1,536 wires over the staging row, which has 1,312 M6 tracks.
      - minor
@@ -117,7 +117,7 @@ the top-level testbench (``+test=NAME``), listed in the testbench guide.
      - No limit bounds insertion delay or skew, and the sign-off figures count only registers.
      - moderate
      - Not adopted as a limit: the project's own script measures both over flops and macro clock pins, and a miss is listed as pending.
-     - own clock script on the routed base: 39.6 ps of skew and 277.6 ps of insertion over flops and macro pins, the same after the ECO (runs 010 and 015)
+     - own clock script on the routed base: 35.7 ps of skew and 273.4 ps of insertion over flops and macro pins, the same after the ECO (runs 027 and 034)
    * - S1
      - Ready window and send queues shared by all classes: a full window of level-1 sends without credits blocks the level-0 send that would release them, so two endpoints hang.
      - serious

@@ -171,11 +171,11 @@ output register must stay one cycle.
 Ready window depth
 ~~~~~~~~~~~~~~~~~~
 
-READY_DEPTH is the parameter that moves the size most. It is 32 as planned,
-and any value from 24 to 48 is accepted, because the grant rate does not
-depend on it. The first synthesis runs at 32. READY_DEPTH is then set within
-that range to bring the cell count nearest 50,000, and the run table records
-the count. The window size in Aulla-CCS interface, Window and queue
+READY_DEPTH is the parameter that moves the size most. It was planned at
+32, and any value from 24 to 48 is accepted, because the grant rate does not
+depend on it. The first synthesis ran at depths 24, 32, 40 and 48, and
+READY_DEPTH was then set to 48, which brings the cell count nearest 50,000
+(run 000). The window size in Aulla-CCS interface, Window and queue
 reservation, follows it.
 
 Throughput

@@ -88,4 +88,4 @@ What follows
 
 The pending row ``drc_window_sample`` stays, with 279 of 384 windows and the
 place of the others. The top level's DRC must cover the block's full area,
-and ``doc/integration.rst`` says so.
+and Aulla-CCS integration said so until run 032 covered every window.

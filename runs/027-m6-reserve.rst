@@ -62,8 +62,8 @@ Figure (flow's own extraction)         Run 021        Run 027
 Global route overflow, tracks          36             0
 Router violations                      0              0
 Detailed route iterations              8              7
-Setup WNS at 1.30 ns, SS               +60.6 ps       +43.8 ps
-Hold WNS at FF                         +9.5 ps        +8.2 ps
+Setup WNS at 1.30 ns, SS               +58.8 ps       +43.8 ps
+Hold WNS at FF                         +7.8 ps        +8.2 ps
 Setup WNS at 1.25 ns before the ECO    +10.6 ps       -6.2 ps
 ECO round 1                            no change      25 Vt swaps
 Setup WNS at 1.25 ns after the ECO     +10.6 ps       +10.1 ps
@@ -89,3 +89,9 @@ What was not run
 
 This run compared layouts at the flow's own extraction. The sign-off figures
 of the new layout are in the whole runs that follow.
+
+Correction
+----------
+
+The table first gave +60.6 ps of setup and +9.5 ps of hold for run 021,
+figures that no record holds. It now gives those of run 021's record.

@@ -46,7 +46,7 @@ Clock skew, own script         36.2 ps      35.7 ps
 The worst setup path still runs inside the ready window
 (``u_ready_window.level[1][0]`` to ``held[1][5]``). It lost 22 ps against
 run 022 with the routes that the fuller M6 gives, and the flow's own figure
-fell by 17 ps in the same way (run 027). The worst hold end at FF is a scan
+fell by 15 ps against run 021 (run 027). The worst hold end at FF is a scan
 input (``u_ready_window.step[17][1]``, from ``u_link_tx.out_data[7]``). The
 worst drop on each net lies at the same table macros as before: VDD 8.51 mV
 at the settings table and VSS 11.3 mV at the successor table.

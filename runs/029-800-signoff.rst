@@ -7,7 +7,7 @@ What was run
 ``make eco`` on the routed base of run 028 (commit 211a3fd), then the whole
 sign-off command on ``signoff/aulla_ccs_800.toml`` with ``--record``, which
 rewrote the revision's rows of ``runs/signoff.csv``. The ECO round swapped
-25 cells in Vt and changed nothing else (run 027), so the revision's layout
+25 cells in Vt and no other counted instance (run 027), so the revision's layout
 differs from the base's (DEF md5 ea79cbab against ea8a850e). The run took
 37 minutes on 8 cores, beside DRC draws. Its output is
 ``runs/signoff/029-summary.txt``.
@@ -53,5 +53,5 @@ What is not checked
 
 As for the base, one rtl compare point rests on random cycles and the DRC
 deck ran on the 77 windows of the default draw. The seed draws were run on
-the base's GDS, which differs from this one only in the Vt layers of the 25
-swapped cells.
+the base's GDS, which differs from this one only in the 25 swapped cells
+and in 41 fill cells beside them that changed master (run 032).

@@ -95,8 +95,9 @@ staging row's south edge (x 178 to 198 um), in one column at x 138 to
 to 227 um. The
 ``drc_window_sample`` row of ``signoff/pending`` stays, with this count.
 
-The 800 MHz revision's GDS differs from the base's only in the Vt layers of
-the 25 swapped cells. It was checked in the default draws of its whole and
+The 800 MHz revision's GDS differs from the base's only in the 25 swapped
+cells and in 41 fill cells beside them that changed master (run 032). It
+was checked in the default draws of its whole and
 release runs (runs 029 and 030), not in these seed draws.
 
 Correction

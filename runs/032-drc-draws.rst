@@ -38,8 +38,9 @@ clip twice, and on a folder with no clips. Recounted, the 37 draws of runs
 Result
 ------
 
-Every draw passed, with no marker in a rule that stock blocks do not break,
-and 43,033 to 49,092 markers in the 14 or 15 rules that they do break.
+Every draw passed, with no marker in a rule that stock blocks do not break.
+The twelve draws of the base had 43,033 to 49,092 markers in the 14 or 15
+rules that stock blocks do break, and the 800 MHz draw 47,342 in 13.
 
 =============== ========= ============= ================ ========================
 Draw            Windows   New windows   Covered in all   Markers in stock rules

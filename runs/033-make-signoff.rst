@@ -21,8 +21,10 @@ SIGNOFF PASS::
 
 The record check, which holds the run's main figures within 2% of
 ``runs/signoff.csv``, passed its 17 items on both. Setup slack at SS was
-+56.2 ps at 1.30 ns and +22.8 ps at 1.25 ns, hold at FF +9.2 ps, and the
-static drop on VSS 1.62% and 1.67%, the figures of runs 028 and 029. The
++56.2 ps at 1.30 ns and +22.8 ps at 1.25 ns and hold at FF +9.2 ps, the
+figures of runs 028 and 029. The static drop passed on both rails. The
+excerpt keeps only that verdict, and its figures were not kept from this
+run (run 034 gives them again on the same layouts). The
 clock script (273.4 ps insertion, 35.7 ps skew), the Vt script, the
 floorplan and scan check, the changed-instance count, both equivalence
 jobs, and the scan shift and four-state reset checks on both netlists
@@ -35,3 +37,9 @@ The lock check printed N/A, because the clone lay in a folder with no
 locked limits beside it. It passed in runs 028 and 029 on the same limits
 file. ``--record`` was not given, so ``runs/signoff.csv`` was compared, not
 rewritten. The DRC check ran its default draw of 77 windows, as in run 028.
+
+Correction
+----------
+
+The two lock lines of the excerpt are shortened, because the sign-off
+command's own line named the folder where it looks for the locked limits.
