@@ -36,11 +36,12 @@ power grid and clock tree:
 
 Take the base views into the top level first. The 800 MHz views replace
 them once the fabric's own closure at 800 MHz is approved. The ECO round
-swapped 25 cells in Vt and refilled the gaps beside them with 41 fill cells
-of other masters, and changed nothing else, so the two revisions have
-the same abstract, pin order, outline, macros, power grid, clock tree and
-wires. Their GDS, netlists and timing models differ, and their parasitics
-differ only in the cell names of the swapped cells. The functional
+swapped 25 cells in Vt, changed the masters of 41 fill cells beside them,
+and changed nothing else, so the two revisions have the same abstract, pin
+order, outline, macros, power grid, clock tree and wires. Their GDS,
+netlists and SS timing models differ (the FF models came out the same in
+run 034), and their parasitics differ only in the cell names of the swapped
+cells. The functional
 constraints are written for each period, so swap all of these together.
 
 Hand-off views
@@ -237,10 +238,9 @@ script, over flops and macro clock pins, with the late derate:
 Insertion at FF is not measured by the script. The timing models carry the
 tree's delay at each corner (246.4 ps at SS and 159.9 ps at FF as the
 longest clock tree path of the base's models at the smallest input slew,
-run 034). The latest sink is a macro
-clock pin, whose load comes from the macro's typical view, so the insertion
-delay and the skew are estimates. The ECO kept the tree, so both revisions
-have the same clock figures.
+run 034). The latest sink is a macro clock pin, whose load comes from the
+macro's typical view, so the insertion delay and the skew are estimates.
+The ECO kept the tree, so both revisions have the same clock figures.
 
 Port budgets
 ------------
