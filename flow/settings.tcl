@@ -73,10 +73,6 @@ set synchronizer_pattern {(^|[./])u_[A-Za-z0-9_]*sync[A-Za-z0-9_]*[./]}
 # Placement
 set place_density 0.62
 
-# Region of the allocator loop, filled at the placement density
-set region_modules {u_ready_window u_allocator u_credits u_slot_pool}
-set region_utilization $place_density
-
 # Power grid. The core's M5 straps stand 5.4 um apart, so that each 14 um pin channel holds a strap of each net
 # clear of the macros' halos. At 10.8 um one channel kept a single VSS strap at its east side, and the rows at its
 # top reached it over 9 um of rail (2.04% of drop on VSS at 1.25 ns).
