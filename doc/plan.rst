@@ -431,12 +431,29 @@ Other macros and logic
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The step table macros sit at the west end of the row near intake. The chunk
-table and settings macros sit south of the row's middle, next to the ready
-window and the allocator, which form one compact region in the middle of the
-logic area. Completion and the successor walk sit between that region and
-the step table. The link port registers sit at the east edge below the row,
-and the DMA, intake and completion registers at the west edge. Macros are
-placed in R0 or MY only.
+table and settings macros sit south of the row's middle.
+
+The ready window is placed in two parts, one for each of its functions. The
+step fields, the ready queues and the class counters (3,412 registers and
+clock gates) sit west of the middle, between the step table that writes the
+fields and the request unit that reads a step's fields for each grant. The
+48 entries and the age matrix (2,184 registers) sit east of the chunk tables
+with the grant logic, and the credits and the slot pool lie between the two
+parts. The allocator loop runs from the entries to the credit counters and
+to the class counters in the west part, and its paths set the base's setup
+slack. A placement region that holds the window,
+the allocator, the credits and the slot pool together does not join the
+parts. These modules hold 61% of the standard-cell area, so the region spans
+two thirds of the core's width, the parts move to its two edges and the
+credits and the slot pool stay between them. The wires grow by 13%, which
+costs 11.9 ps of setup at 1.25 ns before the ECO and leaves global route
+overflow (run 038). Global placement therefore places these modules by their
+nets alone.
+
+Completion and the successor walk sit west of the window, near the step
+table. The link port registers sit at the east edge below the row, and the
+DMA, intake and completion registers at the west edge. Macros are placed in
+R0 or MY only.
 
 Tap cells are placed at 30 um in each row. Halos and channels are sized so
 that the short rows beside and between macros hold taps too.
