@@ -447,8 +447,10 @@ parts. These modules hold 61% of the standard-cell area, so the region spans
 two thirds of the core's width, the parts move to its two edges and the
 credits and the slot pool stay between them. The wires grow by 13%, which
 costs 11.9 ps of setup at 1.25 ns before the ECO and leaves global route
-overflow (run 038). Global placement therefore places these modules by their
-nets alone.
+overflow (run 038). A smaller region for the entries, the counters, the
+allocator and the credits alone gains 2.2 ps on the loop but loses 22.1 ps
+overall, on the admission, and overflows too. Global placement therefore
+places these modules by their nets alone.
 
 Completion and the successor walk sit west of the window, near the step
 table. The link port registers sit at the east edge below the row, and the

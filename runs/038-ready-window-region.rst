@@ -109,63 +109,91 @@ route kept an overflow::
 
     [INFO GRT-9010] 226 gcell edges exceed the adjusted capacity by 238 tracks; all have free tracks.
 
+A third region held only the loop's own registers and the logic that feeds
+only them: the entry fields, the age matrix, the class and free counters,
+the allocator and the credits. Its step differed from that of commit e33e11b
+only in taking these register groups by name instead of the four modules::
+
+    Global placement: region of 12 register groups, 11531 cells, 1886.5 um2, at 79.3 1.1 to 158.0 50.4, 844.0 um2 of macros
+    Global placement: setup WNS -82.9 ps, TNS -7290.4 ps
+
+The window then stood in the middle, but the slot pool went west and the
+send ports east (``runs/038-floorplan-loop-region.png``). The worst path
+after global placement ran from ``u_slot_pool.g_class[3].count[1]`` to
+``held[1][5]``, and the routed layout's worst path at 1.25 ns from
+``held[0][4]`` to ``remaining[35][1]``, the admission. Its routing stage's
+global route also overflowed::
+
+    [INFO GRT-9010] 457 gcell edges exceed the adjusted capacity by 482 tracks; all have free tracks.
+
 Result
 ------
 
-Both columns come from the flow's own logs and extraction, and the path
+All columns come from the flow's own logs and extraction, and the path
 rows from a query of each final database. A path's length is measured over
-the centres of its data path cells. The region does not shorten the loop in
-time. Its worst loop path, from ``peer[4][2]`` to ``held[1][5]``, runs over
+the centres of its data path cells. The region of commit e33e11b does not
+shorten the loop in time. Its worst loop path, from ``peer[4][2]`` to ``held[1][5]``, runs over
 211 um against 233 um for the present path to the same counter, but its data
 path takes 1,179.1 ps against 1,154.6 ps. The region's wires are 13% longer
 overall, and the routing stage's guides hold 1,547 M3 gcells over their
 tracks against 538, as the picture script counts them.
 
-========================================== ====================== ======================
-Figure                                     Present (run 027)      Region (e33e11b)
-========================================== ====================== ======================
-Setup WNS after global placement           +4.4 ps                +0.8 ps
-Setup WNS after placement                  -8.1 ps                -4.7 ps
-Placement global route overflow            0                      0
-Placement global route wire length         859,986 um             986,558 um
-Routing stage global route overflow        0                      238 tracks
-Router violations                          0                      0
-Routed wire length                         727,565 um             819,065 um
-Hold buffers, clock and routing stages     2,446 + 2,013 = 4,459  1,698 + 1,106 = 2,804
-Setup WNS at 1.30 ns, func_slow            +43.8 ps               +31.9 ps
-Setup WNS at 1.25 ns before the ECO        -6.2 ps                -18.1 ps
-Setup TNS at 1.25 ns before the ECO        -10.8 ps               -107.6 ps
-Allocator loop, worst at 1.25 ns           -6.2 ps, 124 um        -18.1 ps, 211 um
-Loop to the class counters, at 1.25 ns     -4.6 ps, 233 um        -18.1 ps, 211 um
-Data path of that path                     1,154.6 ps             1,179.1 ps
-Step fields to request, worst at 1.25 ns   +211.7 ps              +194.9 ps
-Send port reads, worst at 1.25 ns          +704.5 ps              +570.3 ps
-Hold WNS at FF                             +8.2 ps                +9.0 ps
-Area with the macros                       21,556.8 um2           21,468.8 um2
-========================================== ====================== ======================
+======================================== ============ ============ ============
+Figure                                   Present      Region       Loop region
+                                         (run 027)    (e33e11b)
+======================================== ============ ============ ============
+Setup WNS after global placement         +4.4 ps      +0.8 ps      -82.9 ps
+Setup WNS after placement                -8.1 ps      -4.7 ps      -74.2 ps
+Placement global route overflow          0            0            0
+Placement global route wire length, um   859,986      986,558      1,001,808
+Routing stage global route overflow      0            238 tracks   482 tracks
+Router violations                        0            0            0
+Routed wire length, um                   727,565      819,065      826,554
+Hold buffers, clock stage                2,446        1,698        2,191
+Hold buffers, routing stage              2,013        1,106        2,109
+Setup WNS at 1.30 ns, func_slow          +43.8 ps     +31.9 ps     +21.7 ps
+Setup WNS at 1.25 ns before the ECO      -6.2 ps      -18.1 ps     -28.3 ps
+Setup TNS at 1.25 ns before the ECO      -10.8 ps     -107.6 ps    -110.7 ps
+Allocator loop, worst at 1.25 ns         -6.2 ps      -18.1 ps     -4.0 ps
+Window, worst at 1.25 ns                 -4.6 ps      -18.1 ps     -28.3 ps
+Step fields to request, at 1.25 ns       +211.7 ps    +194.9 ps    +212.6 ps
+Send port reads, at 1.25 ns              +704.5 ps    +570.3 ps    +615.3 ps
+Hold WNS at FF                           +8.2 ps      +9.0 ps      +10.0 ps
+Area with the macros, um2                21,556.8     21,468.8     21,662.3
+======================================== ============ ============ ============
 
-The flow's own lines for the two final databases::
+The allocator loop row counts paths from the entry fields and the age matrix
+to the entries, the counters, the allocator, the credits and the slot pool.
+The window row counts every path between window registers, and the send
+port row the paths from the staging macros to the ``u_link_tx`` and
+``u_dma_tx`` registers.
+
+The flow's own lines for the three final databases::
 
     Final: func_slow  setup WNS    43.8 ps, TNS       0.0 ps, hold WNS   29.8 ps, TNS     0.0 ps
     Final: func_slow  setup WNS    31.9 ps, TNS       0.0 ps, hold WNS   32.6 ps, TNS     0.0 ps
+    Final: func_slow  setup WNS    21.7 ps, TNS       0.0 ps, hold WNS   32.3 ps, TNS     0.0 ps
 
-The worst paths at 1.25 ns, present and region, from the query::
+The worst paths at 1.25 ns of the three layouts, from the query::
 
     Timing: present allocator loop  slack   -6.2 ps, u_ready_window.level[27][0]$_SDFFE_PP0P_/QN -> u_credits.g_counter[35].count[2]$_SDFF_PP0_/D
     Timing: region2 allocator loop  slack  -18.1 ps, u_ready_window.peer[4][2]$_SDFFE_PP0P_/QN -> u_ready_window.held[1][5]$_SDFF_PP0_/D
+    Timing: region3 window          slack  -28.3 ps, u_ready_window.held[0][4]$_SDFF_PP0_/QN -> u_ready_window.remaining[35][1]$_SDFFE_PP0P_/D
 
-The region loses 11.9 ps at 1.25 ns and leaves global route overflow, so it
-is not adopted. The flow places the four modules by their nets as before,
-and Aulla-CCS block plan, Other macros and logic, now describes the two
-parts and this measurement. The present layout is in
-``runs/038-floorplan-present.png``, and the M6 guide usage of the region's
-layout in ``runs/038-congestion-region.png``.
+The region of the four modules loses 11.9 ps at 1.25 ns and the loop region
+22.1 ps, and both leave global route overflow, so neither is adopted. The
+loop region gains 2.2 ps on the loop itself, but the admission from the
+class counters to the entries then sets the slack at -28.3 ps. The flow
+places the four modules by their nets as before, and Aulla-CCS block plan,
+Other macros and logic, now describes the two parts and this measurement.
+The present layout is in ``runs/038-floorplan-present.png``, and the M6
+guide usage of the region's layout in ``runs/038-congestion-region.png``.
 
 What was not run
 ----------------
 
-Neither region layout went through the ECO round, the whole sign-off
-command or the project's own checks, and the first one stopped in the clock
-stage. Each region was run once with the placer's one seed. A region for the
-entries, the age matrix and the allocator alone, without the step fields
-and the slot pool, was not tried.
+No region layout went through the ECO round, the whole sign-off command or
+the project's own checks, and the first one stopped in the clock stage. Each
+region was run once with the placer's one seed. The flow steps of the first
+and third regions were not committed, and their differences from commit
+e33e11b are given above.
