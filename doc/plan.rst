@@ -441,16 +441,16 @@ fields and the request unit that reads a step's fields for each grant. The
 with the grant logic, and the credits and the slot pool lie between the two
 parts. The allocator loop runs from the entries to the credit counters and
 to the class counters in the west part, and its paths set the base's setup
-slack. A placement region that holds the window,
-the allocator, the credits and the slot pool together does not join the
-parts. These modules hold 61% of the standard-cell area, so the region spans
-two thirds of the core's width, the parts move to its two edges and the
-credits and the slot pool stay between them. The wires grow by 13%, which
-costs 11.9 ps of setup at 1.25 ns before the ECO and leaves global route
-overflow (run 038). A smaller region for the entries, the counters, the
-allocator and the credits alone gains 2.2 ps on the loop but loses 22.1 ps
-overall, on the admission, and overflows too. Global placement therefore
-places these modules by their nets alone.
+slack. A placement region that holds the window, the allocator, the credits
+and the slot pool together does not join the parts. These modules hold 61%
+of the standard-cell area, so the region spans two thirds of the core's
+width, the parts move to its two edges and the credits and the slot pool
+stay between them. The wires grow by 13%, which costs 11.9 ps of setup at
+1.25 ns before the ECO and leaves global route overflow (run 038). A smaller
+region for the entries, the counters, the allocator and the credits alone
+gains 2.2 ps on the loop but loses 22.1 ps overall, on the admission, and
+overflows too. Global placement therefore places these modules by their nets
+alone.
 
 Completion and the successor walk sit west of the window, near the step
 table. The link port registers sit at the east edge below the row, and the
