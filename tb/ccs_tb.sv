@@ -248,6 +248,8 @@ module ccs_tb;
   longint dma_tx_previous_last = -1;
 
   longint completion_edge[STEP_COUNT] = '{default: 0};
+  longint staged_from[SLOT_COUNT] = '{default: -1};
+  int staged_pairs[8] = '{default: 0};
   int immediate_reuses = 0;
   int latency_hits[2][4];
   int latency_checked = 0;
@@ -377,6 +379,19 @@ module ccs_tb;
       latency_hits[flow][wait_cycles]++;
   endfunction
 
+  // Count chunks taken at a receive port while a chunk whose slot differs
+  // in one bit is still between its receive and send ports
+  function automatic void note_staging(ccs_source source, bit ready);
+    int slot;
+    if (!(source.valid && ready && source.beat == 0 && rst_n))
+      return;
+    slot = source.current.slot;
+    for (int k = 0; k < 8; k++)
+      if (staged_from[slot ^ (1 << k)] >= 0)
+        staged_pairs[k]++;
+    staged_from[slot] = cycle;
+  endfunction
+
   function automatic void observe_sends();
     bit [63:0] link_header = {39'h0, link_tx_peer, link_tx_comm, link_tx_step, link_tx_chunk, link_tx_class};
     bit [63:0] dma_header = {35'h0, dma_tx_addr, dma_tx_class};
@@ -393,6 +408,8 @@ module ccs_tb;
       int buffer_class = int'(link_sink.header[1:0]);
       int slot = model.on_link_tx(peer, comm, step, chunk, buffer_class, link_sink.data, cycle);
       check_latency(0, slot, link_sink.first_cycle, link_tx_previous_last, memory_source);
+      if (slot >= 0)
+        staged_from[slot] = -1;
       link_tx_previous_last = cycle;
       peer_credits.push(peer, buffer_class, cycle + rng.between(credit_delay_min, credit_delay_max), model.epoch);
     end
@@ -403,6 +420,8 @@ module ccs_tb;
       int slot = model.on_dma_tx(addr, buffer_class, dma_sink.data, cycle);
       memory[addr] = dma_sink.data;
       check_latency(1, slot, dma_sink.first_cycle, dma_tx_previous_last, link_source);
+      if (slot >= 0)
+        staged_from[slot] = -1;
       dma_tx_previous_last = cycle;
       local_credits.push(LOCAL_DEST, buffer_class, cycle + rng.between(credit_delay_min, credit_delay_max), model.epoch);
     end
@@ -534,6 +553,8 @@ module ccs_tb;
                      cycle, dma_rx_ready, link_rx_ready));
     observe_intake();
     observe_requests();
+    note_staging(memory_source, dma_rx_ready);
+    note_staging(link_source, link_rx_ready);
     memory_source.step(dma_rx_ready, cycle, strict_rx && rst_n);
     link_source.step(link_rx_ready, cycle, strict_rx && rst_n);
     observe_sends();
@@ -684,6 +705,8 @@ module ccs_tb;
     intake_pause_left = 0;
     core_resets++;
     rx_error_expected = 0;
+    foreach (staged_from[slot])
+      staged_from[slot] = -1;
   endfunction
 
   function automatic void core_reset_released();
@@ -1987,6 +2010,72 @@ module ccs_tb;
       fail($sformatf("only %0d immediate step-number reuses were made", immediate_reuses));
   endtask
 
+  // Hold one flow's requests and then its answers while the other flow
+  // streams through slots that differ from the held ones in one bit
+  task automatic stage_round(int held_flow, int held_class, int other_class);
+    ccs_source held_source = held_flow ? link_source : memory_source;
+    $display("[%0d] stage_hold: %s flow of class %0d held against the %s flow of class %0d", cycle,
+             flow_name(held_flow), held_class, flow_name(1 - held_flow), other_class);
+
+    // Queue the held flow behind its request port
+    if (held_flow)
+      req_stall_left = 400;
+    else
+      rd_stall_left = 400;
+    for (int i = 0; i < 3; i++) begin
+      ccs_step s = model.add_step(i, held_class, held_flow, i + 1, 10);
+      host.add(s.id);
+    end
+    for (int i = 0; i < 4; i++) begin
+      ccs_step s = model.add_step(8 + i, other_class, 1 - held_flow, i + 4, 12);
+      host.add(s.id);
+    end
+    cycles(120);
+
+    // Release the requests but hold the answers, then return them late and out of order
+    held_source.hold_class[held_class] = 1;
+    held_source.shuffle = 1;
+    held_source.delay_max = 30;
+    rd_stall_left = 0;
+    req_stall_left = 0;
+    cycles(80);
+    held_source.hold_class[held_class] = 0;
+    for (int i = 0; i < 3; i++) begin
+      ccs_step s = model.add_step(16 + i, other_class, 1 - held_flow, i + 1, 8);
+      host.add(s.id);
+    end
+    quiesce("stage_hold round");
+    held_source.shuffle = 0;
+    held_source.delay_max = 0;
+  endtask
+
+  // Class 0 takes slots 0 to 31 and the others start at 32, 64 and 128, so
+  // the rounds put live chunks in slots that differ in every address bit
+  task automatic test_stage_hold();
+    int base[CLASS_COUNT] = '{0, 32, 64, 128};
+    int size[CLASS_COUNT] = '{32, 16, 16, 16};
+    plan_cfg = traffic_config(32, 48);
+    foreach (base[c]) begin
+      plan_cfg.class_base[c] = base[c];
+      plan_cfg.class_size[c] = size[c];
+    end
+    bring_up(plan_cfg);
+    prompt_profile();
+    for (int held_flow = 0; held_flow < 2; held_flow++)
+      for (int other = 0; other < CLASS_COUNT; other++) begin
+        stage_round(held_flow, 0, other);
+        if (other > 0)
+          stage_round(held_flow, other, 0);
+      end
+    finish_traffic("stage_hold", 1);
+    for (int k = 0; k < 8; k++) begin
+      $display("[%0d] stage_hold: %0d chunks taken while a chunk in a slot differing in bit %0d was staged",
+               cycle, staged_pairs[k], k);
+      if (staged_pairs[k] == 0)
+        fail($sformatf("stage_hold: no two staged chunks differed in slot bit %0d alone", k));
+    end
+  endtask
+
   // Run control
 
   task automatic finish_run();
@@ -2041,6 +2130,7 @@ module ccs_tb;
       "fault": test_fault();
       "reject": test_reject();
       "reserve": test_reserve();
+      "stage_hold": test_stage_hold();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
