@@ -40,6 +40,12 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
 
+# The design's bench list holds twelve runs at most
+[[extra_bench]]
+top = "ccs_tb"
+files = ["tb/ccs_model_pkg.sv", "tb/ccs_bench_pkg.sv", "tb/ccs_tb.sv"]
+plusargs = ["+test=stage_hold +seed=13"]
+
 # Clock-domain crossings of the APB path
 [[crossing]]
 scheme = "synchroniser"

@@ -36,6 +36,12 @@ modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
+# The design's bench list holds twelve runs at most
+[[extra_bench]]
+top = "ccs_tb"
+files = ["tb/ccs_model_pkg.sv", "tb/ccs_bench_pkg.sv", "tb/ccs_tb.sv"]
+plusargs = ["+test=stage_hold +seed=13"]
+
 # Macro models; the kit's are missing, have other ports or OR their writes
 [[macro]]
 name = "fakeram_256x128"
