@@ -35,3 +35,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 033-make-signoff,sign-off,0.0562,0.0,0.0092,0,0,21557
 034-make-signoff-record,sign-off,0.0562,0.0,0.0092,0,0,21557
 038-ready-window-region,routing,0.0319,0.0,0.0090,238,0,21469
+039-staging-address-survivor,bench,-,-,-,-,-,-
