@@ -141,6 +141,13 @@ and passed on each. Mutant 15 (``u_apb.u_ack_sync.stage1 stuck at 0``) was
 caught in ``test=barrier,seed=9`` before and hung there after, and both
 verdicts count as caught.
 
+With the second bench in place, the design, bench and coverage groups
+also pass::
+
+   PASS  design       14 of 14 items passed, 13 s
+   PASS  bench        16 of 16 items passed, 150 s
+   PASS  coverage     3 of 3 items passed, 153 s
+
 The staging address sentence stays in the pending list, because the new run
 does not show the fault and the cause above explains why. A change that
 lets a written chunk wait, such as a send port with a ready input, would
@@ -152,5 +159,5 @@ What was not checked
 The mutants check ran only its default draw, so the other draw that held
 the stuck staging bit was not repeated. Faults in the high macro of a pair
 were not tied, and the other twelve runs met only two of the stuck faults.
-The full sign-off run, the coverage check and the gate-level runs of
-``stage_hold`` were not run.
+The full sign-off run and the gate-level runs of ``stage_hold`` were not
+run.
