@@ -1,28 +1,41 @@
 # Timing ECO at 1.25 ns
 
 # Rounds run in order on the routed base, each on the database of the one before, and the last one's result is
-# copied to final.*. Like a layout stage, a round runs again when the content of an input or the router's version
-# changes.
+# copied to final.*. A round applies its committed change list and nothing else, and runs again when the content
+# of the list, the base or a script changes. make eco-generate writes the list anew from repair on the base, and
+# nothing that make eco or make signoff builds depends on it.
 ECO_DIR := build/eco
 ECO_BASE := $(FLOW_DIR)/9_final
 ECO_LAST := $(ECO_DIR)/round1
 ECO_FINAL := $(ECO_DIR)/final
 ECO_ENV = $(FLOW_ENV) ECO_DIR=$(ECO_DIR)
 
-.PHONY: eco eco-round1 eco-count eco-vt-share eco-clock-report eco-equiv eco-gds eco-count-case
+.PHONY: eco eco-generate eco-round1 eco-count eco-vt-share eco-clock-report eco-equiv eco-gds eco-count-case
 
 eco: $(ECO_FINAL).v $(ECO_FINAL).gds eco-count eco-vt-share eco-clock-report
 
 eco-round1: $(ECO_DIR)/round1.odb
 
-# Round 1, from the routed base
-$(ECO_DIR)/round1.inputs: $(ECO_BASE).odb eco/round1.tcl $(FLOW_COMMON) $(FLOW_MODES) FORCE
+# Change list of round 1, from repair on the routed base
+ECO_CHANGES := eco/round1_changes.tcl
+
+eco-generate:
+	@mkdir -p $(ECO_DIR)
+	@echo "eco: generating $(ECO_CHANGES) from repair on $(ECO_BASE).odb"
+	@start=$$SECONDS; $(ECO_ENV) ECO_START=$(ECO_BASE).odb ECO_START_DEF=$(ECO_BASE).def ECO_CHANGES=$(ECO_CHANGES) \
+	    $(PNR) -exit eco/generate.tcl > $(ECO_DIR)/generate.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/generate.log; echo "eco: generation failed, see $(ECO_DIR)/generate.log"; exit 1; }; \
+	    grep -E '^ECO: ' $(ECO_DIR)/generate.log; echo "eco: generation done in $$((SECONDS - start)) s"
+
+# Round 1, from the routed base. The round's own database and netlist may be given for a trial list.
+$(ECO_DIR)/round1.inputs: $(ECO_BASE).odb $(ECO_CHANGES) eco/round1.tcl $(FLOW_COMMON) $(FLOW_MODES) FORCE
 	@mkdir -p $(@D)
 	@$(call update_list,$@,"$$($(PNR) -version)" $(TOOL_THREADS) $$(md5sum $(filter-out FORCE,$^)))
 
 $(ECO_DIR)/round1.odb $(ECO_DIR)/round1.def $(ECO_DIR)/round1.v &: $(ECO_DIR)/round1.inputs
-	@echo "eco: round1 started on $(ECO_BASE).odb"
-	@start=$$SECONDS; $(ECO_ENV) ECO_START=$(ECO_BASE).odb $(PNR) -exit eco/round1.tcl > $(ECO_DIR)/round1.log 2>&1 \
+	@echo "eco: round1 started on $(ECO_BASE).odb with $(ECO_CHANGES)"
+	@start=$$SECONDS; $(ECO_ENV) ECO_START=$(ECO_BASE).odb ECO_CHANGES=$(ECO_CHANGES) \
+	    $(PNR) -exit eco/round1.tcl > $(ECO_DIR)/round1.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/round1.log; echo "eco: round1 failed, see $(ECO_DIR)/round1.log"; exit 1; }; \
 	    grep -E '^ECO: ' $(ECO_DIR)/round1.log; echo "eco: round1 done in $$((SECONDS - start)) s"
 

@@ -52,10 +52,16 @@ puts "ECO: [llength $clock_nets] clock nets and [llength [lsort -unique $clock_c
 # Take the spacer cells out so that sized and new cells find room
 remove_fillers
 
-# Note each cell as the start has it
+# Note each cell and its nets as the start has them
 set start_cells [dict create]
 foreach inst [$block getInsts] {
-    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend nets [[$iterm getNet] getName]
+        }
+    }
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
 }
 
 # Route on the routing stage's layers
@@ -63,25 +69,36 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_global_routing_layer_adjustment M6 $route_m6_adjustment
 
-# Repair setup with Vt swaps and sizes first, which add no cells. The 10 ps margin covers the new wires of the
-# touched nets. The last-gasp pass stays off in every repair, because it may change the frozen clock tree.
-set eco_setup_margin 10
-repair_timing -setup -setup_margin $eco_setup_margin -sequence "vt_swap,sizeup" -skip_last_gasp
-report_scenes sized
+# Read the change list
+proc flavourless {master} {
+    return [regsub {_ASAP7_75t_(R|L|SL)$} $master {}]
+}
+set changes [open $::env(ECO_CHANGES)]
+set change_lines [lsearch -all -inline -not -regexp [split [read $changes] \n] {^\s*(#|$)}]
+close $changes
+puts "ECO: [llength $change_lines] changes in $::env(ECO_CHANGES)"
 
-# Buffer only where sizes were not enough
-if {[worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
-        -skip_last_gasp
-    report_scenes buffered
+# Swap Vt before the incremental route opens. The kit draws the three Vt flavours of a cell alike but for the
+# implant layers, so these cells keep their wires, and the route must not see their nets as touched.
+set other_lines {}
+foreach line $change_lines {
+    set words [split [lindex [split $line ";"] 0]]
+    set inst [$block findInst [lindex $words 1]]
+    if {[lindex $words 0] eq "replace_cell" && $inst ne "NULL"
+            && [flavourless [lindex $words 2]] eq [flavourless [[$inst getMaster] getName]]} {
+        eval $line
+    } else {
+        lappend other_lines $line
+    }
 }
 
-# Repair hold at both corners of both modes. A margin just under zero stops the router padding ends that already
-# meet hold, which would put buffers on scan hops that need none.
-repair_timing -hold -hold_margin -0.1 -skip_last_gasp
-report_scenes repaired
+# Apply the rest within an incremental global route
+global_route -start_incremental
+foreach line $other_lines {
+    eval $line
+}
 
-# Lock every cell that repair left as it was while the new and resized ones are placed
+# Legalize the new and resized cells with every unchanged one locked
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -96,12 +113,10 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement
+global_route -end_incremental
 
-# Sort every cell against the start. The kit draws the three Vt flavours of a cell alike but for the implant
-# layers, so a cell that only changed flavour in place keeps its wires.
-proc flavourless {master} {
-    return [regsub {_ASAP7_75t_(R|L|SL)$} $master {}]
-}
+# Sort every cell against the start and collect the nets of the added, resized and moved ones
+set changed_nets [dict create]
 set added 0
 set resized 0
 set swapped 0
@@ -109,10 +124,11 @@ set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
+    set nets {}
     if {![dict exists $start_cells $name]} {
         incr added
     } else {
-        lassign [dict get $start_cells $name] start_master location orient
+        lassign [dict get $start_cells $name] start_master location orient nets
         dict unset start_cells $name
         set in_place [expr {$location eq [$inst getLocation] && $orient eq [$inst getOrient]}]
         if {$in_place && $master eq $start_master} {
@@ -126,30 +142,33 @@ foreach inst [$block getInsts] {
             incr resized
         }
     }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend nets [[$iterm getNet] getName]
+        }
+    }
+    foreach net $nets {
+        dict set changed_nets $net 1
+    }
 }
-
-# Count the cells that repair removed
 set removed [dict size $start_cells]
+if {$removed > 0} {
+    error "ECO: the list removed $removed cells, which the round does not allow"
+}
 puts "ECO: $added cells added, $removed removed, $resized resized, $swapped swapped in Vt, $moved moved"
 
-# Route the block again where a cell was added, resized or moved, and keep every wire after Vt swaps alone.
-# Routing only the changed nets left thousands of violations at the port buffers of the rerouted nets, and routing
-# the signals around the held clock wires left 23, on a block that checks clean. Every net is therefore routed
-# anew as in the routing stage, the clock nets with their own rule, and the tree's cells and sinks stay.
-set changed [expr {$added + $removed + $resized + $moved}]
+# Drop the wires of the signal nets whose pins changed or moved
 set rerouted 0
-if {$changed > 0} {
-    unset_dont_touch [get_nets $clock_nets]
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
+foreach name [dict keys $changed_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
     }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
 }
 puts "ECO: $rerouted nets to route again"
 
@@ -163,7 +182,6 @@ close [open $drc_report w]
 set route_options [list -output_drc $drc_report -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1] -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]
 if {$rerouted > 0} {
-    global_route -guide_file $eco_dir/round1.guide
     detailed_route {*}$route_options -verbose 1
 } else {
     detailed_route {*}$route_options -check_only -verbose 1
