@@ -99,11 +99,6 @@ proc microns {dbu} {
     return [format %.3f [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
 }
 
-proc place_line {inst} {
-    lassign [$inst getLocation] x y
-    return "place_inst -name [$inst getName] -location {[microns $x] [microns $y]} -orientation [$inst getOrient]"
-}
-
 # Write a line for each cell that repair swapped, resized or moved
 set lines {}
 set added {}
@@ -123,7 +118,9 @@ foreach inst [$block getInsts] {
         lappend lines "replace_cell $name $master ;# was $start_master"
     }
     if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-        lappend lines "[place_line $inst] ;# $master, was at {[lmap v $location { microns $v }]} $orient"
+        lassign [$inst getLocation] x y
+        lappend lines [format {place_inst -name %s -location {%s %s} -orientation %s ;# %s, was at {%s} %s} $name \
+            [microns $x] [microns $y] [$inst getOrient] $master [lmap v $location { microns $v }] $orient]
     }
 }
 
@@ -134,44 +131,34 @@ foreach {name cell} $start_cells {
     }
 }
 
-# Write each new buffer after the one that drives its input, with the loads that it took over
-set known $start_nets
-while {[llength $added] > 0} {
-    set waiting {}
-    foreach inst $added {
-        set input_net ""
-        set output_net ""
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} {
-                set input_net [[$iterm getNet] getName]
-            } elseif {[$iterm isOutputSignal]} {
-                set output_net [$iterm getNet]
-            }
+# Write each new buffer with the loads that it took over. The router names a new cell and net from the given
+# names and a count of its own, so a buffer that drives another new one could not be written, and stops here.
+foreach inst $added {
+    set input_net ""
+    set output_net ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input_net [[$iterm getNet] getName]
+        } elseif {[$iterm isOutputSignal]} {
+            set output_net [$iterm getNet]
         }
-        if {![dict exists $known $input_net]} {
-            lappend waiting $inst
-            continue
-        }
-        set loads {}
-        foreach iterm [$output_net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            }
-        }
-        foreach bterm [$output_net getBTerms] {
-            lappend loads [$bterm getName]
-        }
-        set master [[$inst getMaster] getName]
-        lassign [$inst getLocation] x y
-        lappend lines [format {insert_buffer -buffer_cell %s -load_pins {%s} -buffer_name %s -net_name %s -location {%s %s} ;# on %s} \
-            $master [lsort $loads] [$inst getName] [$output_net getName] [microns $x] [microns $y] $input_net]
-        lappend lines "[place_line $inst] ;# $master"
-        dict set known [$output_net getName] 1
     }
-    if {[llength $waiting] == [llength $added]} {
-        error "ECO: [llength $waiting] new cells have no driver among the nets"
+    if {![dict exists $start_nets $input_net]} {
+        error "ECO: new cell [$inst getName] is driven by the new net $input_net"
     }
-    set added $waiting
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    foreach bterm [$output_net getBTerms] {
+        lappend loads [$bterm getName]
+    }
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    lappend lines [format {insert_buffer -buffer_cell %s -load_pins {%s} -buffer_name %s -net_name %s -location {%s %s} ;# on %s} \
+        $master [lsort $loads] [$inst getName] [$output_net getName] [microns $x] [microns $y] $input_net]
 }
 
 # Write the list under its header

@@ -30,7 +30,8 @@ write_spef $eco_dir/round1_start.spef
 read_spef $eco_dir/round1_start.spef
 report_scenes start
 
-# Hold the clock nets, the cells that drive them, the flops and the macros
+# Hold the clock nets and the cells that drive them, so that a list which touches the tree stops. The flops stay
+# free, because a hold buffer goes in before a flop's pin.
 set clock_nets {}
 set clock_cells {}
 foreach net [$block getNets] {
@@ -46,7 +47,6 @@ foreach net [$block getNets] {
 }
 set_dont_touch [get_nets $clock_nets]
 set_dont_touch [get_cells [lsort -unique $clock_cells]]
-set_dont_touch [all_registers -cells]
 puts "ECO: [llength $clock_nets] clock nets and [llength [lsort -unique $clock_cells]] clock cells held"
 
 # Take the spacer cells out so that sized and new cells find room
@@ -172,20 +172,20 @@ foreach name [dict keys $changed_nets] {
 }
 puts "ECO: $rerouted nets to route again"
 
-# Fill the rows again, then route the dropped nets in detail as the routing stage does, or only check the wires
-# where none was dropped, with an empty report to start from
+# Fill the rows again and route the dropped nets in detail, on the routing stage's layers
 filler_placement $fill_cells
 check_placement
 global_connect
-set drc_report $eco_dir/round1_drc.rpt
-close [open $drc_report w]
-set route_options [list -output_drc $drc_report -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+set route_options [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1] -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]
 if {$rerouted > 0} {
-    detailed_route {*}$route_options -verbose 1
-} else {
-    detailed_route {*}$route_options -check_only -verbose 1
+    detailed_route {*}$route_options -output_drc $eco_dir/round1_route_drc.rpt -verbose 1
 }
+
+# Check the whole block's wires, with an empty report to start from
+set drc_report $eco_dir/round1_drc.rpt
+close [open $drc_report w]
+detailed_route {*}$route_options -output_drc $drc_report -check_only -verbose 1
 set violations 0
 set report [open $drc_report]
 foreach line [split [read $report] \n] {
