@@ -74,9 +74,9 @@ if {[worst_slack -max] < 0} {
     report_scenes buffered
 }
 
-# Repair hold at both corners of both modes. A margin just under zero stops the router padding ends that already
-# meet hold, which would put buffers on scan hops that need none.
-repair_timing -hold -hold_margin -0.1 -skip_last_gasp
+# Repair hold at both corners of both modes to a margin of 0. The router then also pads ends that meet hold
+# narrowly, which a margin just under 0 would leave alone, because hold must not rest on a negative margin.
+repair_timing -hold -hold_margin 0 -skip_last_gasp
 report_scenes repaired
 
 # Place new and resized cells with every unchanged one locked
