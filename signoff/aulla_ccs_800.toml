@@ -23,10 +23,12 @@ figure = "period_ns"
 max = 1.25
 
 # What the ECO rounds must leave as the routed base had it. Cells may be resized, swapped in Vt, added as buffers
-# and moved, so placement is not kept.
+# and moved, so placement is not kept. The power grid's M8 and M9 straps and the V7 and V8 vias under them stay
+# as the base has them.
 [frozen]
 start = "build/flow/9_final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
 reason = "timing ECO at 1.25 ns on the routed base, which resizes, swaps Vt, buffers and moves cells only"
 
 # Scan ports in functional mode: half a period of their chain's clock, so that the stitched chains' ends are timed
