@@ -31,18 +31,23 @@ power grid and clock tree:
    * - 800 MHz
      - 1.25 ns
      - 800 MHz
-     - the base's layout with 25 cells swapped in Vt by the ECO round,
-       with GDS, signed off (run 029)
+     - the base's layout with the ECO round's change list applied, with
+       GDS, signed off with the list of 25 Vt swaps (run 029)
 
 Take the base views into the top level first. The 800 MHz views replace
 them once the fabric's own closure at 800 MHz is approved. The ECO round
-swapped 25 cells in Vt, changed the masters of 41 fill cells beside them,
-and changed nothing else, so the two revisions have the same abstract, pin
-order, outline, macros, power grid, clock tree and wires. Their GDS,
-netlists and SS timing models differ (the FF models came out the same in
-run 034), and their parasitics differ only in the cell names of the swapped
-cells. The functional
-constraints are written for each period, so swap all of these together.
+applies a committed list of cell changes to the base and runs no repair at
+build time, so the 800 MHz views change only when the list or the base
+does. The signed-off list swapped 25 cells in Vt, changed the masters of 41
+fill cells beside them, and changed nothing else, so the two revisions have
+the same abstract, pin order, outline, macros, power grid, clock tree and
+wires. Their GDS, netlists and SS timing models differ (the FF models came
+out the same in run 034), and their parasitics differ only in the cell
+names of the swapped cells. The list now committed also adds 26 hold
+buffers and resizes 7 buffers, so its revision differs from the base in the
+wires of 61 nets as well (run 037), and it has not had a whole sign-off
+run. The functional constraints are written for each period, so swap all of
+these together.
 
 Hand-off views
 --------------
