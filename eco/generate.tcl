@@ -115,12 +115,12 @@ foreach inst [$block getInsts] {
     lassign [dict get $start_cells $name] start_master location orient
     dict unset start_cells $name
     if {$master ne $start_master} {
-        lappend lines "replace_cell $name $master ;# was $start_master"
+        lappend lines "[list replace_cell $name $master] ;# was $start_master"
     }
     if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
         lassign [$inst getLocation] x y
-        lappend lines [format {place_inst -name %s -location {%s %s} -orientation %s ;# %s, was at {%s} %s} $name \
-            [microns $x] [microns $y] [$inst getOrient] $master [lmap v $location { microns $v }] $orient]
+        set command [list place_inst -name $name -location [list [microns $x] [microns $y]] -orientation [$inst getOrient]]
+        lappend lines "$command ;# $master, was at [lmap v $location { microns $v }] $orient"
     }
 }
 
@@ -157,8 +157,9 @@ foreach inst $added {
     }
     set master [[$inst getMaster] getName]
     lassign [$inst getLocation] x y
-    lappend lines [format {insert_buffer -buffer_cell %s -load_pins {%s} -buffer_name %s -net_name %s -location {%s %s} ;# on %s} \
-        $master [lsort $loads] [$inst getName] [$output_net getName] [microns $x] [microns $y] $input_net]
+    set command [list insert_buffer -buffer_cell $master -load_pins [lsort $loads] -buffer_name [$inst getName] \
+        -net_name [$output_net getName] -location [list [microns $x] [microns $y]]]
+    lappend lines "$command ;# on $input_net"
 }
 
 # Write the list under its header

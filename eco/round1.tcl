@@ -82,10 +82,10 @@ puts "ECO: [llength $change_lines] changes in $::env(ECO_CHANGES)"
 # implant layers, so these cells keep their wires, and the route must not see their nets as touched.
 set other_lines {}
 foreach line $change_lines {
-    set words [split [lindex [split $line ";"] 0]]
-    set inst [$block findInst [lindex $words 1]]
-    if {[lindex $words 0] eq "replace_cell" && $inst ne "NULL"
-            && [flavourless [lindex $words 2]] eq [flavourless [[$inst getMaster] getName]]} {
+    regexp {^(.*?)\s*(;#.*)?$} $line -> command
+    lassign $command verb name master
+    set inst [$block findInst $name]
+    if {$verb eq "replace_cell" && $inst ne "NULL" && [flavourless $master] eq [flavourless [[$inst getMaster] getName]]} {
         eval $line
     } else {
         lappend other_lines $line
