@@ -10,7 +10,8 @@ ECO_LAST := $(ECO_DIR)/round1
 ECO_FINAL := $(ECO_DIR)/final
 ECO_ENV = $(FLOW_ENV) ECO_DIR=$(ECO_DIR)
 
-.PHONY: eco eco-generate eco-round1 eco-count eco-vt-share eco-clock-report eco-equiv eco-gds eco-count-case
+.PHONY: eco eco-generate eco-round1 eco-count eco-vt-share eco-clock-report eco-equiv eco-gds eco-count-case \
+    eco-round-case
 
 eco: $(ECO_FINAL).v $(ECO_FINAL).gds eco-count eco-vt-share eco-clock-report
 
@@ -90,6 +91,22 @@ eco-count-case:
 	tclsh tests/cases/eco_count_defs.tcl $(ECO_CASE_DIR)
 	$(call expect_count_failure,over_budget,4 changed instances)
 	$(call expect_count_failure,bad_line,line 15 of)
+
+# Lists that touch the clock tree, which the round must refuse
+define expect_round_failure
+	@echo "eco round: applying the bad list $(1)"
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-round1 ECO_DIR=$(ECO_CASE_DIR)/$(1) \
+	    ECO_CHANGES=tests/cases/eco_$(1)_changes.tcl > /dev/null; then \
+	    echo "eco round: applied the bad list $(1)"; exit 1; \
+	fi
+	@grep '^ECO: stop, ' $(ECO_CASE_DIR)/$(1)/round1.log \
+	    || { echo "eco round: $(1) failed for another reason, see $(ECO_CASE_DIR)/$(1)/round1.log"; exit 1; }
+	@echo "eco round: refused $(1) as it should"
+endef
+
+eco-round-case:
+	$(call expect_round_failure,clock_cell)
+	$(call expect_round_failure,clock_net)
 
 # Equivalence of each round's netlist with the frozen RTL
 eco-equiv: $(EQUIV_DIR)/eco_round1/PASS

@@ -46,8 +46,9 @@ foreach net [$block getNets] {
     }
 }
 set_dont_touch [get_nets $clock_nets]
-set_dont_touch [get_cells [lsort -unique $clock_cells]]
-puts "ECO: [llength $clock_nets] clock nets and [llength [lsort -unique $clock_cells]] clock cells held"
+set clock_cells [lsort -unique $clock_cells]
+set_dont_touch [get_cells $clock_cells]
+puts "ECO: [llength $clock_nets] clock nets and [llength $clock_cells] clock cells held"
 
 # Take the spacer cells out so that sized and new cells find room
 remove_fillers
@@ -77,6 +78,41 @@ set changes [open $::env(ECO_CHANGES)]
 set change_lines [lsearch -all -inline -not -regexp [split [read $changes] \n] {^\s*(#|$)}]
 close $changes
 puts "ECO: [llength $change_lines] changes in $::env(ECO_CHANGES)"
+
+# Stop on a line that changes a clock cell or buffers a clock net, because the tree is frozen
+foreach line $change_lines {
+    regexp {^(.*?)\s*(;#.*)?$} $line -> command
+    set name ""
+    set reason ""
+    switch -- [lindex $command 0] {
+        replace_cell {
+            set name [lindex $command 1]
+        }
+        place_inst {
+            set name [lindex $command [expr {[lsearch -exact $command -name] + 1}]]
+        }
+        insert_buffer {
+            foreach pin [lindex $command [expr {[lsearch -exact $command -load_pins] + 1}]] {
+                set split [string last / $pin]
+                set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+                if {$inst eq "NULL"} {
+                    continue
+                }
+                set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+                if {$net ne "NULL" && [lsearch -exact $clock_nets [$net getName]] >= 0} {
+                    set reason "buffers the clock net [$net getName] at $pin"
+                }
+            }
+        }
+    }
+    if {[lsearch -exact $clock_cells $name] >= 0} {
+        set reason "changes the clock cell $name"
+    }
+    if {$reason ne ""} {
+        puts "ECO: stop, the list $reason"
+        exit 1
+    }
+}
 
 # Swap Vt before the incremental route opens. The kit draws the three Vt flavours of a cell alike but for the
 # implant layers, so these cells keep their wires, and the route must not see their nets as touched.
