@@ -11,8 +11,8 @@ On the routed base of commit 211a3fd (DEF md5 ea8a850e), at a core period of
   before, then ``make eco-round1`` with that list,
 * ``make eco-generate`` with the hold margin at 0, then ``make eco`` with
   the new list, which is the committed one,
-* ``make eco-equiv``, and ``make eco`` ran ``eco-count``, ``eco-vt-share``
-  and ``eco-clock-report``,
+* ``make eco-equiv`` and ``make eco-round-case``, and ``make eco`` ran
+  ``eco-count``, ``eco-vt-share`` and ``eco-clock-report``,
 * the sign-off command's frozen and slack checks alone on the 800 MHz
   configuration, with ``--only frozen --out build/so-frozen`` and
   ``--only slack --out build/so-slack``.
@@ -94,6 +94,12 @@ The project's own checks passed on the revision::
     vt_share: pass, SLVT share 1.23% within 28.00%
     clock_report: clk skew 35.7 ps, earliest 237.7 ps at u_dma_tx.place_slot[11][1]$_SDFFE_PP0P_/CLK (limit 80)
     equivalence: eco_round1 exit 0
+
+The round refuses a list that changes a clock cell or buffers a clock net.
+``make eco-round-case`` gave it one of each::
+
+    ECO: stop, the list changes the clock cell clkbuf_0__012824_
+    ECO: stop, the list buffers the clock net clknet_leaf_4_pclk at u_apb.rdata\[4\]$_SDFFE_PP0P_/CLK
 
 What is not checked
 -------------------
