@@ -28,7 +28,7 @@ eco-generate:
 	    || { tail -20 $(ECO_DIR)/generate.log; echo "eco: generation failed, see $(ECO_DIR)/generate.log"; exit 1; }; \
 	    grep -E '^ECO: ' $(ECO_DIR)/generate.log; echo "eco: generation done in $$((SECONDS - start)) s"
 
-# Round 1, from the routed base. The round's own database and netlist may be given for a trial list.
+# Round 1, from the routed base. ECO_DIR and ECO_CHANGES may be given on make's command line for a trial list.
 $(ECO_DIR)/round1.inputs: $(ECO_BASE).odb $(ECO_CHANGES) eco/round1.tcl $(FLOW_COMMON) $(FLOW_MODES) FORCE
 	@mkdir -p $(@D)
 	@$(call update_list,$@,"$$($(PNR) -version)" $(TOOL_THREADS) $$(md5sum $(filter-out FORCE,$^)))

@@ -74,8 +74,8 @@ if {[worst_slack -max] < 0} {
     report_scenes buffered
 }
 
-# Repair hold at both corners of both modes to a margin of 0. The router then also pads ends that meet hold
-# narrowly, which a margin just under 0 would leave alone, because hold must not rest on a negative margin.
+# Repair hold at both corners of both modes to a margin of 0, so that no end rests on a negative margin. At 0 the
+# router also pads ends that meet hold by a few ps, which costs buffers.
 repair_timing -hold -hold_margin 0 -skip_last_gasp
 report_scenes repaired
 
