@@ -4,10 +4,13 @@ HANDOFF_DIR := build/handoff
 HANDOFF_THREADS := 2
 HANDOFF_VIEWS := aulla_ccs.gds aulla_ccs.lef aulla_ccs_ss.lib aulla_ccs_ff.lib aulla_ccs.v aulla_ccs_ss.spef \
     aulla_ccs_ff.spef aulla_ccs_func.sdc aulla_ccs_shift.sdc aulla_ccs.pins
-HANDOFF_INPUTS := flow/handoff.tcl flow/settings.tcl $(FLOW_TIMED) $(FLOW_SHIFT_SDC) $(FLOW_DIR)/aulla_ccs.pins
+HANDOFF_INPUTS := flow/handoff.tcl flow/settings.tcl $(FLOW_TIMED) $(FLOW_SHIFT_SDC) $(FLOW_DIR)/aulla_ccs.pins \
+    scripts/write_handoff_sdc.tcl scripts/check_handoff_sdc.tcl
+STA := sta
 
 # Base revision, from the layout flow
 HANDOFF_BASE_DB := $(FLOW_DIR)/9_final.odb
+HANDOFF_BASE_DEF := $(FINAL_DEF)
 HANDOFF_BASE_NETLIST := $(FINAL_NETLIST)
 HANDOFF_BASE_GDS := $(FINAL_GDS)
 HANDOFF_BASE_PERIOD := 1300
@@ -19,7 +22,7 @@ HANDOFF_800_NETLIST := build/eco/final.v
 HANDOFF_800_GDS := build/eco/final.gds
 HANDOFF_800_PERIOD := 1250
 
-.PHONY: handoff handoff-base handoff-800
+.PHONY: handoff handoff-base handoff-800 handoff-sdc-case
 
 handoff: handoff-base handoff-800
 handoff-base: $(addprefix $(HANDOFF_DIR)/base/,$(HANDOFF_VIEWS))
@@ -33,19 +36,18 @@ clock_figure = awk -v type="$(2)" '/pin\("clk"\)/ {inside = 1} inside && $$0 ~ "
 lef_pins = awk '$$1 == "PIN" && $$2 != "VDD" && $$2 != "VSS" {print $$2}' $(1) | sort
 liberty_pins = grep -oE '^ *pin\("[^"]+"\)' $(1) | sed -E 's/^ *pin\("(.*)"\)$$/\1/' | sort
 
-# Write the views of one revision: folder, database, netlist, GDS, core period in ps
-# The functional SDC gets its period written in. The models' copy of it drops set_driving_cell, because the model
-# would count the driving cell into every arc.
+# Write the views of one revision: folder, database, netlist, GDS, core period in ps, DEF, revision
+# The models are written from the block's functional SDC with its period set, less set_driving_cell, because the
+# model would count the driving cell into every arc. The delivered SDC files are written after the slow session,
+# with the clock arrivals that it measured written in as numbers.
 define write_views
 	@echo "handoff: writing the views of $(2) into $(1)"
 	@mkdir -p $(1)/run
-	rm -f $(addprefix $(1)/,$(HANDOFF_VIEWS))
+	rm -f $(addprefix $(1)/,$(HANDOFF_VIEWS)) $(1)/run/clock_arrival.txt
 	cp $(4) $(1)/aulla_ccs.gds
 	cp $(3) $(1)/aulla_ccs.v
 	cp $(FLOW_DIR)/aulla_ccs.pins $(1)/aulla_ccs.pins
-	cp $(FLOW_SHIFT_SDC) $(1)/aulla_ccs_shift.sdc
-	sed '1a set ::core_period $(5)' $(FLOW_SDC) > $(1)/aulla_ccs_func.sdc
-	grep -v '^set_driving_cell' $(1)/aulla_ccs_func.sdc > $(1)/run/model_func.sdc
+	sed '1a set ::core_period $(5)' $(FLOW_SDC) | grep -v '^set_driving_cell' > $(1)/run/model_func.sdc
 	@for corner in ss ff; do \
 	    echo "handoff: $$corner session started"; start=$$SECONDS; \
 	    PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_DIR=$(FLOW_DIR) THREADS=$(HANDOFF_THREADS) HANDOFF_CORNER=$$corner \
@@ -55,7 +57,19 @@ define write_views
 	    grep -E '^Handoff: ' $(1)/run/$$corner.log; \
 	    echo "handoff: $$corner session done in $$((SECONDS - start)) s"; \
 	done
+	digest=$$(md5sum < $(6) | cut -c1-32); echo "measured in functional mode by the SS session of make handoff" \
+	    "($(1)/run/ss.log) on $(2), DEF md5 $$digest, with the parasitics of aulla_ccs_ss.spef" >> $(1)/run/clock_arrival.txt
+	tclsh scripts/write_handoff_sdc.tcl $(FLOW_SDC) $(3) $(1)/run/clock_arrival.txt "$(7)" $(5) $(1)/aulla_ccs_func.sdc
+	tclsh scripts/write_handoff_sdc.tcl $(FLOW_SHIFT_SDC) $(3) $(1)/run/clock_arrival.txt "$(7)" $(5) \
+	    $(1)/aulla_ccs_shift.sdc
 	$(call check_views,$(1),$(5))
+endef
+
+# Read SDC files with the block's netlist and the kit's slow views only: log, netlist, SDC files
+define check_sdc
+PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_DIR=$(FLOW_DIR) CHECK_NETLIST=$(2) CHECK_SDC="$(3)" \
+	    $(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/check_handoff_sdc.tcl > $(1) 2>&1; \
+	    status=$$?; grep -E '^(check_handoff_sdc|Error)' $(1); test $$status -eq 0 && grep -q '^check_handoff_sdc: passed' $(1)
 endef
 
 # Check the views of one revision: folder, core period in ps
@@ -97,18 +111,47 @@ define check_views
 	    totals=$$(diff <(grep '^\*D_NET' $(1)/aulla_ccs_ss.spef) <(grep '^\*D_NET' $(1)/aulla_ccs_ff.spef) | grep -c '^<'); \
 	    echo "handoff: $$totals net totals differ between the SS and FF parasitics"
 
-	@# Constraints
-	@grep -qx 'set ::core_period $(2)' $(1)/aulla_ccs_func.sdc \
+	@# Constraints, read alone with the block's own views
+	@grep -qxF 'create_clock -name clk -period $(2) [get_ports clk]' $(1)/aulla_ccs_func.sdc \
 	    || { echo "handoff: aulla_ccs_func.sdc does not set the period $(2)"; exit 1; }
 	@! grep -q 'set_driving_cell' $(1)/run/model_func.sdc \
 	    || { echo "handoff: the models' SDC still sets a driving cell"; exit 1; }
+	@$(call check_sdc,$(1)/run/sdc_check.log,$(1)/aulla_ccs.v,$(1)/aulla_ccs_func.sdc $(1)/aulla_ccs_shift.sdc)
 	@echo "handoff: views in $(1) passed"
 endef
 
-$(addprefix $(HANDOFF_DIR)/base/,$(HANDOFF_VIEWS)) &: $(HANDOFF_BASE_DB) $(HANDOFF_BASE_NETLIST) $(HANDOFF_BASE_GDS) \
-    $(HANDOFF_INPUTS)
-	$(call write_views,$(HANDOFF_DIR)/base,$(HANDOFF_BASE_DB),$(HANDOFF_BASE_NETLIST),$(HANDOFF_BASE_GDS),$(HANDOFF_BASE_PERIOD))
+$(addprefix $(HANDOFF_DIR)/base/,$(HANDOFF_VIEWS)) &: $(HANDOFF_BASE_DB) $(HANDOFF_BASE_DEF) $(HANDOFF_BASE_NETLIST) \
+    $(HANDOFF_BASE_GDS) $(HANDOFF_INPUTS)
+	$(call write_views,$(HANDOFF_DIR)/base,$(HANDOFF_BASE_DB),$(HANDOFF_BASE_NETLIST),$(HANDOFF_BASE_GDS),$(HANDOFF_BASE_PERIOD),\
+	    $(HANDOFF_BASE_DEF),base)
 
 $(addprefix $(HANDOFF_DIR)/800/,$(HANDOFF_VIEWS)) &: $(HANDOFF_800_DB) $(HANDOFF_800_DEF) $(HANDOFF_800_NETLIST) \
     $(HANDOFF_800_GDS) $(HANDOFF_INPUTS)
-	$(call write_views,$(HANDOFF_DIR)/800,$(HANDOFF_800_DB),$(HANDOFF_800_NETLIST),$(HANDOFF_800_GDS),$(HANDOFF_800_PERIOD))
+	$(call write_views,$(HANDOFF_DIR)/800,$(HANDOFF_800_DB),$(HANDOFF_800_NETLIST),$(HANDOFF_800_GDS),$(HANDOFF_800_PERIOD),\
+	    $(HANDOFF_800_DEF),800 MHz)
+
+# Bad hand-off files that the checks must refuse, each with the message that it must fail on
+HANDOFF_CASE_DIR := $(HANDOFF_DIR)/cases
+
+# Expect the SDC check to fail: case, message
+define expect_sdc_failure
+	@if $(call check_sdc,$(HANDOFF_CASE_DIR)/$(1).log,$(HANDOFF_DIR)/base/aulla_ccs.v,$(HANDOFF_CASE_DIR)/$(1).sdc); then \
+	    echo "handoff: the SDC check passed the bad file $(1).sdc"; exit 1; \
+	fi
+	@grep -q '^check_handoff_sdc: FAIL, $(2)' $(HANDOFF_CASE_DIR)/$(1).log \
+	    || { echo "handoff: $(1).sdc failed for another reason, see $(HANDOFF_CASE_DIR)/$(1).log"; exit 1; }
+	@echo "handoff: the SDC check failed on $(1).sdc as it should"
+endef
+
+# The functional SDC as the hand-off delivered it before, and the delivered one with a sourced helper, a warning
+# and an unfinished last command
+handoff-sdc-case: $(HANDOFF_DIR)/base/aulla_ccs_func.sdc $(HANDOFF_DIR)/base/aulla_ccs.v
+	@mkdir -p $(HANDOFF_CASE_DIR)
+	sed '1a set ::core_period 1300' $(FLOW_SDC) > $(HANDOFF_CASE_DIR)/copied.sdc
+	{ cat $<; echo 'source /opt/signoff/sdc.tcl'; } > $(HANDOFF_CASE_DIR)/sourced.sdc
+	{ cat $<; echo 'set_load 10 [get_ports cpl_busy]'; } > $(HANDOFF_CASE_DIR)/unknown_port.sdc
+	{ cat $<; echo 'set_load 10 [get_ports {cpl_valid'; } > $(HANDOFF_CASE_DIR)/unfinished.sdc
+	$(call expect_sdc_failure,copied,line 2 of .* is not a plain SDC command: set ::core_period 1300)
+	$(call expect_sdc_failure,sourced,line [0-9]* of .* is not a plain SDC command: source /opt/signoff/sdc.tcl)
+	$(call expect_sdc_failure,unknown_port,line [0-9]* of .*: Warning)
+	$(call expect_sdc_failure,unfinished,.* ends inside the command of line)

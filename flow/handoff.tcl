@@ -28,6 +28,35 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 puts [format "Handoff: %s setup WNS %.1f ps, hold WNS %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
 
+# Measure the mean clock arrival at the registers on the slow corner, midway between early and late
+# Macros and clock gates are left out because they are no sinks of the tree. The hand-off SDC counts its port
+# budgets from these arrivals, so the integrator needs no helper to find them.
+if {$corner eq "ss"} {
+    set arrival_file [open $out_dir/run/clock_arrival.txt w]
+    foreach clock {clk pclk} {
+        set count 0
+        set total 0.0
+        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            set master [get_property [$pin instance] ref_name]
+            if {$master in $macro_masters || [string match ICG* $master]} continue
+            set early [get_property $pin arrival_min_rise]
+            set late [get_property $pin arrival_max_rise]
+            if {$early eq "" || $late eq ""} {
+                error "Handoff: no arrival of $clock at [get_full_name $pin]"
+            }
+            set total [expr {$total + ($early + $late) / 2.0}]
+            incr count
+        }
+        if {!$count} {
+            error "Handoff: $clock reaches no register"
+        }
+        set mean [expr {$total / $count}]
+        puts $arrival_file [format "clock %s %.3f ps %d registers" $clock $mean $count]
+        puts [format "Handoff: %s mean arrival %.1f ps at %d registers" $clock $mean $count]
+    }
+    close $arrival_file
+}
+
 # Write the timing model
 write_timing_model -library_name aulla_ccs_$corner -cell_name aulla_ccs $out_dir/aulla_ccs_$corner.lib
 puts "Handoff: wrote $out_dir/aulla_ccs_$corner.lib and $out_dir/aulla_ccs_$corner.spef"
