@@ -3,9 +3,10 @@
 HANDOFF_DIR := build/handoff
 HANDOFF_THREADS := 2
 HANDOFF_VIEWS := aulla_ccs.gds aulla_ccs.lef aulla_ccs_ss.lib aulla_ccs_ff.lib aulla_ccs.v aulla_ccs_ss.spef \
-    aulla_ccs_ff.spef aulla_ccs_func.sdc aulla_ccs_shift.sdc aulla_ccs.pins
+    aulla_ccs_ff.spef aulla_ccs_func.sdc aulla_ccs_shift.sdc aulla_ccs.pins aulla_ccs.chains
 HANDOFF_INPUTS := flow/handoff.tcl flow/settings.tcl $(FLOW_TIMED) $(FLOW_SHIFT_SDC) $(FLOW_DIR)/aulla_ccs.pins \
-    scripts/write_handoff_sdc.tcl scripts/check_handoff_sdc.tcl
+    $(FLOW_DIR)/aulla_ccs.chains scripts/write_handoff_sdc.tcl scripts/check_handoff_sdc.tcl scripts/handoff_chains.py \
+    tests/scan_chains.py
 STA := sta
 
 # Base revision, from the layout flow
@@ -22,7 +23,7 @@ HANDOFF_800_NETLIST := build/eco/final.v
 HANDOFF_800_GDS := build/eco/final.gds
 HANDOFF_800_PERIOD := 1250
 
-.PHONY: handoff handoff-base handoff-800 handoff-sdc-case
+.PHONY: handoff handoff-base handoff-800 handoff-sdc-case handoff-chains-case
 
 handoff: handoff-base handoff-800
 handoff-base: $(addprefix $(HANDOFF_DIR)/base/,$(HANDOFF_VIEWS))
@@ -62,6 +63,7 @@ define write_views
 	tclsh scripts/write_handoff_sdc.tcl $(FLOW_SDC) $(3) $(1)/run/clock_arrival.txt "$(7)" $(5) $(1)/aulla_ccs_func.sdc
 	tclsh scripts/write_handoff_sdc.tcl $(FLOW_SHIFT_SDC) $(3) $(1)/run/clock_arrival.txt "$(7)" $(5) \
 	    $(1)/aulla_ccs_shift.sdc
+	python3 scripts/handoff_chains.py write $(FLOW_DIR)/aulla_ccs.chains $(1)/aulla_ccs.chains
 	$(call check_views,$(1),$(5))
 endef
 
@@ -117,6 +119,9 @@ define check_views
 	@! grep -q 'set_driving_cell' $(1)/run/model_func.sdc \
 	    || { echo "handoff: the models' SDC still sets a driving cell"; exit 1; }
 	@$(call check_sdc,$(1)/run/sdc_check.log,$(1)/aulla_ccs.v,$(1)/aulla_ccs_func.sdc $(1)/aulla_ccs_shift.sdc)
+
+	@# Scan chain order against the chains traced in the netlist
+	python3 scripts/handoff_chains.py check $(1)/aulla_ccs.chains $(1)/aulla_ccs.v
 	@echo "handoff: views in $(1) passed"
 endef
 
@@ -155,3 +160,26 @@ handoff-sdc-case: $(HANDOFF_DIR)/base/aulla_ccs_func.sdc $(HANDOFF_DIR)/base/aul
 	$(call expect_sdc_failure,sourced,line [0-9]* of .* is not a plain SDC command: source /opt/signoff/sdc.tcl)
 	$(call expect_sdc_failure,unknown_port,line [0-9]* of .*: Warning)
 	$(call expect_sdc_failure,unfinished,.* ends inside the command of line)
+
+# Expect the chain check to fail: case, message
+define expect_chains_failure
+	@if python3 scripts/handoff_chains.py check $(HANDOFF_CASE_DIR)/$(1).chains $(HANDOFF_DIR)/base/aulla_ccs.v \
+	    > $(HANDOFF_CASE_DIR)/$(1).log 2>&1; then \
+	    echo "handoff: the chain check passed the bad order $(1).chains"; exit 1; \
+	fi
+	@cat $(HANDOFF_CASE_DIR)/$(1).log
+	@grep -q '^handoff chains: FAIL, $(2)' $(HANDOFF_CASE_DIR)/$(1).log \
+	    || { echo "handoff: $(1).chains failed for another reason, see $(HANDOFF_CASE_DIR)/$(1).log"; exit 1; }
+	@echo "handoff: the chain check failed on $(1).chains as it should"
+endef
+
+# Two stages of chain 3 swapped, chain 5 one stage short, and stage 0 of chain 15 said not to invert
+handoff-chains-case: $(HANDOFF_DIR)/base/aulla_ccs.chains $(HANDOFF_DIR)/base/aulla_ccs.v
+	@mkdir -p $(HANDOFF_CASE_DIR)
+	awk '$$1 == 3 && $$2 == 10 {held = $$3; next} $$1 == 3 && $$2 == 11 {print "3 10", $$3, $$4, $$5; print "3 11", held, $$4, $$5; next} \
+	    {print}' $< > $(HANDOFF_CASE_DIR)/swapped.chains
+	awk '$$1 == "chain" && $$2 == 5 {$$6 = $$6 - 1} $$1 == 5 && $$2 == 761 {next} {print}' $< > $(HANDOFF_CASE_DIR)/short.chains
+	awk '$$1 == 15 && $$2 == 0 {$$5 = "non-inverting"} {print}' $< > $(HANDOFF_CASE_DIR)/polarity.chains
+	$(call expect_chains_failure,swapped,chain 3 stage 10 is)
+	$(call expect_chains_failure,short,chain 5 has 761 stages in the order)
+	$(call expect_chains_failure,polarity,chain 15 stage 0 is)
