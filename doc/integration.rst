@@ -87,13 +87,17 @@ from the routed database of its revision:
      - Extracted parasitics
      - FF
    * - ``aulla_ccs_func.sdc``
-     - Functional constraints, with the revision's period written in
+     - Functional constraints, with the revision's period and clock
+       arrivals written in
      - both
    * - ``aulla_ccs_shift.sdc``
-     - Scan shift constraints
+     - Scan shift constraints, with the revision's clock arrivals written in
      - both
    * - ``aulla_ccs.pins``
      - Pin order
+     - none
+   * - ``aulla_ccs.chains``
+     - Scan chain order
      - none
 
 The rule fails if any view is missing or empty. It also checks that the
@@ -102,6 +106,18 @@ abstract has both supply pins and its obstructions, that each model marks
 ``clk`` as a clock, that the FF model has a shorter clock tree delay and
 minimum period than the SS model, and that both SPEF files cover the same
 nets.
+
+Two checks read the constraints and the chain order as a top level would.
+``scripts/check_handoff_sdc.tcl`` reads both SDC files in OpenSTA with
+nothing but the hand-off netlist and the kit's SS Liberty files of the cells
+and the macros. It reads one command at a time, and it fails on a command
+that is not plain SDC, on any warning or error, and on a file that ends
+inside a command. ``scripts/handoff_chains.py`` traces every chain in the
+hand-off netlist and fails unless each chain's ends, length, clock, stages
+and their polarity equal the delivered order. ``make handoff-sdc-case`` and
+``make handoff-chains-case`` pass only if these checks fail on bad copies
+of the base's files (the SDC file as it was delivered before, and the chain
+order with two stages swapped, a stage missing or a wrong polarity).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -136,14 +152,68 @@ nodes.
 Constraints
 ~~~~~~~~~~~
 
-The two SDC files are those that the block was closed with, and the
-functional file has the revision's period (1300 or 1250 ps) set in its
-second line. Both count the port budgets from the mean clock arrival at the
-block's registers, through the sign-off command's helper
-``/opt/signoff/sdc.tcl``, which they source.
-Set the Tcl variable ``::clock_tree_built`` to 1 before you read them on the
-routed block, or the clocks stay ideal and the budgets count from the ideal
-edge. Times are in ps and loads in fF.
+The two SDC files hold the constraints that the block was closed with,
+written out as plain SDC for the revision. The functional file has the
+revision's period (1300 or 1250 ps). Neither file sources a script or sets
+a variable, so any SDC reader takes them with the block's netlist and the
+kit's Liberty files. Both propagate the clocks, so read them on the routed
+block with its SPEF. Times are in ps and loads in fF.
+
+The block's own constraints count each port budget from the clock pin of
+the register whose arrival lies nearest the mean clock arrival at the
+block's registers, which the flow and sign-off find with a script of the
+sign-off command. The hand-off files count from the edge at the block's
+clock pin instead, with the mean arrival written in:
+
+* each input delay is the budget plus the arrival (a minimum of the arrival
+  itself), and
+* each output delay is the budget less the arrival (a minimum of minus the
+  arrival).
+
+The arrival is measured in the hand-off's own SS session on the routed
+database, with the parasitics of ``aulla_ccs_ss.spef``. It is the mean over
+the registers that the rising edge clocks, leaving out the macros and the
+clock gates, of the latency midway between the early and the late arrival:
+
+========= ================ ===================
+Clock     Base (1.30 ns)   800 MHz (1.25 ns)
+========= ================ ===================
+``clk``   221.9 ps         221.9 ps
+``pclk``  79.7 ps          79.7 ps
+========= ================ ===================
+
+A comment above the port delays of each file gives these arrivals with the
+database, its DEF md5 and the session log that measured them. The shift
+file uses the same arrivals, because both modes share the clock tree. The
+sign-off runs measured 235.3 ps on ``clk`` in their own sessions (Clocks
+below), and that figure is not the one written in.
+
+The timer then counts from that register's own arrival, where the hand-off
+files count from the mean. On the base at SS, the worst port slacks on ``clk``
+under the hand-off file differ from those under the block's own constraints
+by -6.5 ps (outputs, setup) to +32.4 ps (inputs, setup) in run 035.
+
+Scan chain order
+~~~~~~~~~~~~~~~~
+
+``aulla_ccs.chains`` lists the 16 chains in shift order, from ``scan_in``
+to ``scan_out``. Lines that start with ``#`` are comments. Each chain
+starts with a header line, followed by one line for each stage:
+
+::
+
+   chain 0 clk scan_in[0] scan_out[0] 762
+   0 0 u_slot_pool.g_class[3].free[242]$_SDFF_PP0_ QN inverting
+
+The header gives the chain's index, its clock, its scan input and output
+ports and its length in stages. A stage line gives the chain's index, the
+stage's position (0 next to ``scan_in``), the flop's instance name as it
+stands in the netlist, the output pin that drives the next stage, and the
+stage's polarity, ``inverting`` where the next stage's ``SI`` (or
+``scan_out`` after the last stage) receives the complement of the flop's
+state and ``non-inverting`` otherwise. ``scan_in`` reaches the first stage
+without inversion. Every stage of both revisions is driven from ``QN`` and
+inverts.
 
 Placement and pins
 ------------------
@@ -236,6 +306,9 @@ script, over flops and macro clock pins, with the late derate:
    * - Mean arrival at the registers, sign-off, SS
      - 235.3 ps (runs 028 and 034)
      - 235.3 ps (runs 029 and 034)
+   * - Mean arrival at the registers, hand-off session, SS
+     - 221.9 ps (run 035)
+     - 221.9 ps (run 035)
    * - Limit on insertion delay and on skew
      - 350 ps and 80 ps
      - 350 ps and 80 ps
@@ -254,7 +327,10 @@ Each port group has a share of the period for the path outside the block.
 The shares count from the mean arrival of the clock at the block's
 registers, not from the clock pin, so a top that balances its tree to that
 arrival can use the whole budget. Inputs have a minimum delay of 0 from the
-same reference, and the block meets hold at its inputs with it.
+same reference, and the block meets hold at its inputs with it. The
+hand-off SDC files state the same budgets from the clock pin, with the
+arrival added to each input delay and taken from each output delay
+(Constraints above).
 
 .. list-table::
    :header-rows: 1
@@ -386,9 +462,9 @@ Chains   Clock   Flops in each (both revisions)
 
 No chain crosses between the clocks. Each stage inverts, because each
 flop's QN drives the next flop's scan input, so the value at ``scan_out``
-depends on the parity of the chain's length. The shift order of each chain
-is in the layout flow's chain list, ``aulla_ccs.chains``, beside the routed
-database.
+depends on the parity of the chain's length. The shift order of each chain,
+with each stage's polarity, is delivered with the views as
+``aulla_ccs.chains`` (Scan chain order above).
 
 SRAM views
 ----------
@@ -412,7 +488,7 @@ The base figures come from run 028 and the 800 MHz figures from run 029, the
 whole sign-off runs that signed the two revisions off, on the layout of
 commit 211a3fd and its ECO round. ``make
 handoff`` built the views of both revisions from their routed databases, and
-its checks passed. The models and the abstract were read back into OpenSTA
+its checks passed (run 035 for the SDC files and the chain order). The models and the abstract were read back into OpenSTA
 and OpenROAD without errors when the rules were first written. No top level
 has used the views yet.
 
