@@ -34,6 +34,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 032-drc-draws,drc,-,-,-,0,0,21557
 033-make-signoff,sign-off,0.0562,0.0,0.0092,0,0,21557
 034-make-signoff-record,sign-off,0.0562,0.0,0.0092,0,0,21557
+035-handoff-views,handoff,0.0438,-,0.0082,-,-,-
 036-eco-trial-incremental,eco,-0.0291,-0.1652,0.0082,-,0,21557
 037-eco-change-list,eco,0.0101,0.0,0.0108,-,0,21559
 038-ready-window-region,routing,0.0319,0.0,0.0090,238,0,21469
