@@ -103,7 +103,10 @@ def read_netlist(path):
             drivers[pins["Y"]] = ("inverter", name, pins.get("A"))
         elif cell.startswith("ICG") and "GCLK" in pins:
             drivers[pins["GCLK"]] = ("buffer", name, pins.get("CLK"))
-    return drivers, scan_in_nets, clocks
+    match = re.search(r"output\s+\[(\d+):0\]\s+scan_out\s*;", text)
+    if not match:
+        fail(f"{path} declares no scan_out bus")
+    return drivers, scan_in_nets, clocks, int(match.group(1)) + 1
 
 
 def clock_of(net, drivers):
@@ -135,7 +138,7 @@ def source_of(net, drivers):
 
 
 def trace(netlist):
-    drivers, scan_in_nets, clocks = read_netlist(netlist)
+    drivers, scan_in_nets, clocks, chain_count = read_netlist(netlist)
     print(f"handoff chains: {len(scan_in_nets)} scan flops in {netlist}")
 
     # Link each SI and scan_out back to the stage before it
@@ -144,11 +147,8 @@ def trace(netlist):
         if net is None:
             fail(f"scan flop {name} has no SI net")
         previous[name] = source_of(net, drivers)
-    match = re.search(r"output\s+\[(\d+):0\]\s+scan_out\s*;", open(netlist).read())
-    if not match:
-        fail(f"{netlist} declares no scan_out bus")
     chains = {}
-    for index in range(int(match.group(1)) + 1):
+    for index in range(chain_count):
         port = f"scan_out[{index}]"
         if port not in drivers:
             fail(f"{port} is driven by no buffer, inverter or scan flop")

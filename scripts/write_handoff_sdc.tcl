@@ -19,6 +19,7 @@ puts "write_handoff_sdc: [llength $ports] ports and buses in $netlist"
 
 # Read the measured clock arrivals and where they come from
 set arrival [dict create]
+set registers [dict create]
 set source_note {}
 set stream [open $arrival_file]
 foreach line [split [read $stream] \n] {
@@ -167,11 +168,11 @@ proc source {file} {
     if {[file tail $file] ne "sdc.tcl"} {
         error "write_handoff_sdc: cannot source $file"
     }
-    set clk [dict get $::arrival clk]
-    set pclk [dict get $::arrival pclk]
-    lappend ::written "# Port budgets count from the mean clock arrival at the block's registers, $clk ps on clk and $pclk ps on"
-    lappend ::written "# pclk at SS. Each input delay below is its budget plus that arrival, and each output delay its budget"
-    lappend ::written "# minus that arrival, so that both count from the edge at the clock pin."
+    set clk "[dict get $::arrival clk] ps over [dict get $::registers clk] registers"
+    set pclk "[dict get $::arrival pclk] ps over [dict get $::registers pclk] registers"
+    lappend ::written "# Port budgets count from the mean clock arrival at the block's registers at SS, $clk"
+    lappend ::written "# on clk and $pclk on pclk. Each input delay below is its budget plus that arrival, and"
+    lappend ::written "# each output delay its budget minus that arrival, so that both count from the edge at the clock pin."
     foreach note $::source_note {
         lappend ::written "# Measured $note"
     }
