@@ -2,8 +2,10 @@
 
 HANDOFF_DIR := build/handoff
 HANDOFF_THREADS := 2
+HANDOFF_CORNERS := ss ff
+HANDOFF_SDC_VIEWS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),aulla_ccs_$(mode)_$(corner).sdc))
 HANDOFF_VIEWS := aulla_ccs.gds aulla_ccs.lef aulla_ccs_ss.lib aulla_ccs_ff.lib aulla_ccs.v aulla_ccs_ss.spef \
-    aulla_ccs_ff.spef aulla_ccs_func.sdc aulla_ccs_shift.sdc aulla_ccs.pins aulla_ccs.chains
+    aulla_ccs_ff.spef $(HANDOFF_SDC_VIEWS) aulla_ccs.pins aulla_ccs.chains
 HANDOFF_INPUTS := flow/handoff.tcl flow/settings.tcl $(FLOW_TIMED) $(FLOW_SHIFT_SDC) $(FLOW_DIR)/aulla_ccs.pins \
     $(FLOW_DIR)/aulla_ccs.chains scripts/write_handoff_sdc.tcl scripts/check_handoff_sdc.tcl scripts/handoff_chains.py \
     tests/scan_chains.py
@@ -39,37 +41,41 @@ liberty_pins = grep -oE '^ *pin\("[^"]+"\)' $(1) | sed -E 's/^ *pin\("(.*)"\)$$/
 
 # Write the views of one revision: folder, database, netlist, GDS, core period in ps, DEF, revision
 # The models are written from the block's functional SDC with its period set, less set_driving_cell, because the
-# model would count the driving cell into every arc. The delivered SDC files are written after the slow session,
-# with the clock arrivals that it measured written in as numbers.
+# model would count the driving cell into every arc. Each session then adds the driving cells back and measures its
+# corner's clock arrivals, which the delivered SDC files of that corner carry as numbers.
 define write_views
 	@echo "handoff: writing the views of $(2) into $(1)"
 	@mkdir -p $(1)/run
-	rm -f $(addprefix $(1)/,$(HANDOFF_VIEWS)) $(1)/run/clock_arrival.txt
+	rm -f $(addprefix $(1)/,$(HANDOFF_VIEWS)) $(1)/run/clock_arrival*.txt
 	cp $(4) $(1)/aulla_ccs.gds
 	cp $(3) $(1)/aulla_ccs.v
 	cp $(FLOW_DIR)/aulla_ccs.pins $(1)/aulla_ccs.pins
 	sed '1a set ::core_period $(5)' $(FLOW_SDC) | grep -v '^set_driving_cell' > $(1)/run/model_func.sdc
-	@for corner in ss ff; do \
+	grep '^set_driving_cell' $(FLOW_SDC) > $(1)/run/drive.sdc
+	@for corner in $(HANDOFF_CORNERS); do \
 	    echo "handoff: $$corner session started"; start=$$SECONDS; \
 	    PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_DIR=$(FLOW_DIR) THREADS=$(HANDOFF_THREADS) HANDOFF_CORNER=$$corner \
-	        HANDOFF_DB=$(2) HANDOFF_SDC=$(1)/run/model_func.sdc HANDOFF_OUT=$(1) \
+	        HANDOFF_DB=$(2) HANDOFF_SDC=$(1)/run/model_func.sdc HANDOFF_DRIVE_SDC=$(1)/run/drive.sdc HANDOFF_OUT=$(1) \
 	        $(PNR) -exit flow/handoff.tcl > $(1)/run/$$corner.log 2>&1 \
 	        || { tail -20 $(1)/run/$$corner.log; echo "handoff: $$corner session failed, see $(1)/run/$$corner.log"; exit 1; }; \
 	    grep -E '^Handoff: ' $(1)/run/$$corner.log; \
 	    echo "handoff: $$corner session done in $$((SECONDS - start)) s"; \
 	done
-	digest=$$(md5sum < $(6) | cut -c1-32); echo "measured in functional mode by the SS session of make handoff" \
-	    "($(1)/run/ss.log) on $(2), DEF md5 $$digest, with the parasitics of aulla_ccs_ss.spef" >> $(1)/run/clock_arrival.txt
-	tclsh scripts/write_handoff_sdc.tcl $(FLOW_SDC) $(3) $(1)/run/clock_arrival.txt "$(7)" $(5) $(1)/aulla_ccs_func.sdc
-	tclsh scripts/write_handoff_sdc.tcl $(FLOW_SHIFT_SDC) $(3) $(1)/run/clock_arrival.txt "$(7)" $(5) \
-	    $(1)/aulla_ccs_shift.sdc
+	@digest=$$(md5sum < $(6) | cut -c1-32); for corner in $(HANDOFF_CORNERS); do \
+	    echo "measured in functional mode by the $${corner^^} session of make handoff ($(1)/run/$$corner.log) on $(2)," \
+	        "DEF md5 $$digest, with the parasitics of aulla_ccs_$$corner.spef" >> $(1)/run/clock_arrival_$$corner.txt; \
+	    tclsh scripts/write_handoff_sdc.tcl $(FLOW_SDC) $(3) $(1)/run/clock_arrival_$$corner.txt "$(7)" $$corner $(5) \
+	        $(1)/aulla_ccs_func_$$corner.sdc || exit 1; \
+	    tclsh scripts/write_handoff_sdc.tcl $(FLOW_SHIFT_SDC) $(3) $(1)/run/clock_arrival_$$corner.txt "$(7)" $$corner $(5) \
+	        $(1)/aulla_ccs_shift_$$corner.sdc || exit 1; \
+	done
 	python3 scripts/handoff_chains.py write $(FLOW_DIR)/aulla_ccs.chains $(1)/aulla_ccs.chains
 	$(call check_views,$(1),$(5))
 endef
 
-# Read SDC files with the block's netlist and the kit's slow views only: log, netlist, SDC files
+# Read SDC files with the block's netlist and the kit's views of one corner only: log, netlist, SDC files, corner
 define check_sdc
-PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_DIR=$(FLOW_DIR) CHECK_NETLIST=$(2) CHECK_SDC="$(3)" \
+PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_DIR=$(FLOW_DIR) CHECK_NETLIST=$(2) CHECK_SDC="$(3)" CHECK_CORNER=$(4) \
 	    $(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/check_handoff_sdc.tcl > $(1) 2>&1; \
 	    status=$$?; grep -E '^(check_handoff_sdc|Error)' $(1); test $$status -eq 0 && grep -q '^check_handoff_sdc: passed' $(1)
 endef
@@ -113,12 +119,17 @@ define check_views
 	    totals=$$(diff <(grep '^\*D_NET' $(1)/aulla_ccs_ss.spef) <(grep '^\*D_NET' $(1)/aulla_ccs_ff.spef) | grep -c '^<'); \
 	    echo "handoff: $$totals net totals differ between the SS and FF parasitics"
 
-	@# Constraints, read alone with the block's own views
-	@grep -qxF 'create_clock -name clk -period $(2) [get_ports clk]' $(1)/aulla_ccs_func.sdc \
-	    || { echo "handoff: aulla_ccs_func.sdc does not set the period $(2)"; exit 1; }
+	@# Constraints of each corner, read alone with the block's own views of that corner
+	@for corner in $(HANDOFF_CORNERS); do \
+	    grep -qxF 'create_clock -name clk -period $(2) [get_ports clk]' $(1)/aulla_ccs_func_$$corner.sdc \
+	        || { echo "handoff: aulla_ccs_func_$$corner.sdc does not set the period $(2)"; exit 1; }; \
+	done
 	@! grep -q 'set_driving_cell' $(1)/run/model_func.sdc \
 	    || { echo "handoff: the models' SDC still sets a driving cell"; exit 1; }
-	@$(call check_sdc,$(1)/run/sdc_check.log,$(1)/aulla_ccs.v,$(1)/aulla_ccs_func.sdc $(1)/aulla_ccs_shift.sdc)
+	@for corner in $(HANDOFF_CORNERS); do \
+	    $(call check_sdc,$(1)/run/sdc_check_$$corner.log,$(1)/aulla_ccs.v,$(1)/aulla_ccs_func_$$corner.sdc \
+	        $(1)/aulla_ccs_shift_$$corner.sdc,$$corner) || exit 1; \
+	done
 
 	@# Scan chain order against the chains traced in the netlist
 	python3 scripts/handoff_chains.py check $(1)/aulla_ccs.chains $(1)/aulla_ccs.v
@@ -138,28 +149,36 @@ $(addprefix $(HANDOFF_DIR)/800/,$(HANDOFF_VIEWS)) &: $(HANDOFF_800_DB) $(HANDOFF
 # Bad hand-off files that the checks must refuse, each with the message that it must fail on
 HANDOFF_CASE_DIR := $(HANDOFF_DIR)/cases
 
-# Expect the SDC check to fail: case, message
+# Expect the SDC check to fail: case, message, corner of the views
 define expect_sdc_failure
-	@if $(call check_sdc,$(HANDOFF_CASE_DIR)/$(1).log,$(HANDOFF_DIR)/base/aulla_ccs.v,$(HANDOFF_CASE_DIR)/$(1).sdc); then \
+if $(call check_sdc,$(HANDOFF_CASE_DIR)/$(1).log,$(HANDOFF_DIR)/base/aulla_ccs.v,$(HANDOFF_CASE_DIR)/$(1).sdc,$(3)); then \
 	    echo "handoff: the SDC check passed the bad file $(1).sdc"; exit 1; \
-	fi
-	@grep -q '^check_handoff_sdc: FAIL, $(2)' $(HANDOFF_CASE_DIR)/$(1).log \
-	    || { echo "handoff: $(1).sdc failed for another reason, see $(HANDOFF_CASE_DIR)/$(1).log"; exit 1; }
-	@echo "handoff: the SDC check failed on $(1).sdc as it should"
+	fi; \
+	grep -q '^check_handoff_sdc: FAIL, $(2)' $(HANDOFF_CASE_DIR)/$(1).log \
+	    || { echo "handoff: $(1).sdc failed for another reason, see $(HANDOFF_CASE_DIR)/$(1).log"; exit 1; }; \
+	echo "handoff: the SDC check failed on $(1).sdc as it should"
 endef
 
-# The functional SDC as the hand-off delivered it before, and the delivered one with a sourced helper, a warning
-# and an unfinished last command
-handoff-sdc-case: $(HANDOFF_DIR)/base/aulla_ccs_func.sdc $(HANDOFF_DIR)/base/aulla_ccs.v
+# The functional SDC as the hand-off delivered it first, an SS file without its title, the FF file read with the SS
+# views, and each delivered file with a sourced helper, a warning and an unfinished last command
+handoff-sdc-case: $(addprefix $(HANDOFF_DIR)/base/,$(HANDOFF_SDC_VIEWS) aulla_ccs.v)
 	@mkdir -p $(HANDOFF_CASE_DIR)
-	sed '1a set ::core_period 1300' $(FLOW_SDC) > $(HANDOFF_CASE_DIR)/copied.sdc
-	{ cat $<; echo 'source /opt/signoff/sdc.tcl'; } > $(HANDOFF_CASE_DIR)/sourced.sdc
-	{ cat $<; echo 'set_load 10 [get_ports cpl_busy]'; } > $(HANDOFF_CASE_DIR)/unknown_port.sdc
-	{ cat $<; echo 'set_load 10 [get_ports {cpl_valid'; } > $(HANDOFF_CASE_DIR)/unfinished.sdc
-	$(call expect_sdc_failure,copied,line 2 of .* is not a plain SDC command: set ::core_period 1300)
-	$(call expect_sdc_failure,sourced,line [0-9]* of .* is not a plain SDC command: source /opt/signoff/sdc.tcl)
-	$(call expect_sdc_failure,unknown_port,line [0-9]* of .*: Warning)
-	$(call expect_sdc_failure,unfinished,.* ends inside the command of line)
+	sed '1s/$$/, SS corner/; 1a set ::core_period 1300' $(FLOW_SDC) > $(HANDOFF_CASE_DIR)/copied.sdc
+	sed 1d $(HANDOFF_DIR)/base/aulla_ccs_func_ss.sdc > $(HANDOFF_CASE_DIR)/untitled.sdc
+	cp $(HANDOFF_DIR)/base/aulla_ccs_func_ff.sdc $(HANDOFF_CASE_DIR)/wrong_corner.sdc
+	@$(call expect_sdc_failure,copied,line 2 of .* is not a plain SDC command: set ::core_period 1300,ss)
+	@$(call expect_sdc_failure,untitled,the title line of .* names no corner,ss)
+	@$(call expect_sdc_failure,wrong_corner,.* is written for FF but read with the SS views,ss)
+	@for view in $(HANDOFF_SDC_VIEWS); do \
+	    name=$${view%.sdc}; corner=$${name##*_}; \
+	    echo "handoff: making the bad cases of $$view"; \
+	    { cat $(HANDOFF_DIR)/base/$$view; echo 'source /opt/signoff/sdc.tcl'; } > $(HANDOFF_CASE_DIR)/$${name}_sourced.sdc; \
+	    { cat $(HANDOFF_DIR)/base/$$view; echo 'set_load 10 [get_ports cpl_busy]'; } > $(HANDOFF_CASE_DIR)/$${name}_unknown_port.sdc; \
+	    { cat $(HANDOFF_DIR)/base/$$view; echo 'set_load 10 [get_ports {cpl_valid'; } > $(HANDOFF_CASE_DIR)/$${name}_unfinished.sdc; \
+	    $(call expect_sdc_failure,$${name}_sourced,line [0-9]* of .* is not a plain SDC command: source /opt/signoff/sdc.tcl,$$corner); \
+	    $(call expect_sdc_failure,$${name}_unknown_port,line [0-9]* of .*: Warning,$$corner); \
+	    $(call expect_sdc_failure,$${name}_unfinished,.* ends inside the command of line,$$corner); \
+	done
 
 # Expect the chain check to fail: case, message
 define expect_chains_failure

@@ -28,38 +28,34 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 puts [format "Handoff: %s setup WNS %.1f ps, hold WNS %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
 
-# Measure the mean clock arrival at the registers on the slow corner, midway between early and late
-# Macros and clock gates are left out because they are no sinks of the tree. The hand-off SDC counts its port
-# budgets from these arrivals, so the integrator needs no helper to find them.
-if {$corner eq "ss"} {
-    set arrival_file [open $out_dir/run/clock_arrival.txt w]
-    foreach clock {clk pclk} {
-        set count 0
-        set total 0.0
-        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-            set master [get_property [$pin instance] ref_name]
-            if {$master in $macro_masters || [string match ICG* $master]} continue
-            set early [get_property $pin arrival_min_rise]
-            set late [get_property $pin arrival_max_rise]
-            if {$early eq "" || $late eq ""} {
-                error "Handoff: no arrival of $clock at [get_full_name $pin]"
-            }
-            set total [expr {$total + ($early + $late) / 2.0}]
-            incr count
-        }
-        if {!$count} {
-            error "Handoff: $clock reaches no register"
-        }
-        set mean [expr {$total / $count}]
-        puts $arrival_file [format "clock %s %.3f ps %d registers" $clock $mean $count]
-        puts [format "Handoff: %s mean arrival %.1f ps at %d registers" $clock $mean $count]
-    }
-    close $arrival_file
-}
-
 # Write the timing model
 write_timing_model -library_name aulla_ccs_$corner -cell_name aulla_ccs $out_dir/aulla_ccs_$corner.lib
 puts "Handoff: wrote $out_dir/aulla_ccs_$corner.lib and $out_dir/aulla_ccs_$corner.spef"
+
+# Add the block's driving cells, which the models leave out, so that the clock port has the driver that the block is
+# timed with. It adds about 13 ps of arrival at SS.
+read_sdc $::env(HANDOFF_DRIVE_SDC)
+
+# Measure the clock arrivals that the port budgets count from, at the register that the block's constraints take as
+# reference at this corner. The timer counts input setup and output hold from its late arrival, input hold and output
+# setup from its early one.
+set arrival_file [open $out_dir/run/clock_arrival_$corner.txt w]
+foreach clock {clk pclk} {
+    set reference [at_mean_arrival $clock]
+    if {[lindex $reference 2] ne "-reference_pin"} {
+        error "Handoff: the constraints name no reference pin on $clock"
+    }
+    set pin [lindex $reference 3]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} {
+        error "Handoff: no arrival of $clock at [get_full_name $pin]"
+    }
+    puts $arrival_file [format "clock %s early %.3f ps late %.3f ps at %s" $clock $early $late [get_full_name $pin]]
+    puts [format "Handoff: %s %s arrival %.1f ps early, %.1f ps late at %s" $corner $clock $early $late \
+        [get_full_name $pin]]
+}
+close $arrival_file
 
 # Write the abstract from the slow session only
 if {$corner eq "ss"} {

@@ -1,11 +1,17 @@
 # Hand-off SDC check
 
-# Load the block's own views only
+# Load the block's own views of one corner only
 set netlist $::env(CHECK_NETLIST)
 set sdc_files $::env(CHECK_SDC)
+set corner $::env(CHECK_CORNER)
 source [file dirname [info script]]/../flow/settings.tcl
-puts "check_handoff_sdc: reading [llength $liberty_files] Liberty files"
-foreach file $liberty_files {
+switch $corner {
+    ss { set views $liberty_files }
+    ff { set views $fast_liberty_files }
+    default { error "check_handoff_sdc: CHECK_CORNER is $corner, not ss or ff" }
+}
+puts "check_handoff_sdc: reading [llength $views] Liberty files of the [string toupper $corner] corner"
+foreach file $views {
     read_liberty $file
 }
 
@@ -33,6 +39,14 @@ foreach sdc $sdc_files {
     }
     set lines [split [read $stream] \n]
     close $stream
+
+    # Take only a file written for the corner of the views, because its port delays hold that corner's clock arrivals
+    if {![regexp {, (SS|FF) corner$} [lindex $lines 0] -> written]} {
+        fail "the title line of $sdc names no corner: [lindex $lines 0]"
+    }
+    if {$written ne [string toupper $corner]} {
+        fail "$sdc is written for $written but read with the [string toupper $corner] views"
+    }
     set count 0
     set command {}
     set start 0
