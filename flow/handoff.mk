@@ -202,3 +202,60 @@ handoff-chains-case: $(HANDOFF_DIR)/base/aulla_ccs.chains $(HANDOFF_DIR)/base/au
 	$(call expect_chains_failure,swapped,chain 3 stage 10 is)
 	$(call expect_chains_failure,short,chain 5 has 761 stages in the order)
 	$(call expect_chains_failure,polarity,chain 15 stage 0 is)
+
+# Port slacks under the block's constraints and under the hand-off files, on the same database and parasitics
+HANDOFF_SLACK_DIR := $(HANDOFF_DIR)/slacks
+
+.PHONY: handoff-slacks handoff-slacks-case
+
+# Time one SDC in a session of its own: log, database, parasitics, corner, period, SDC
+define time_ports
+PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_DIR=$(FLOW_DIR) THREADS=$(HANDOFF_THREADS) SLACKS_DB=$(2) SLACKS_SPEF=$(3) \
+	    SLACKS_CORNER=$(4) SLACKS_PERIOD=$(5) SLACKS_SDC=$(6) $(PNR) -exit scripts/handoff_slacks.tcl > $(1) 2>&1 \
+	    || { tail -20 $(1); echo "handoff: slack session failed, see $(1)"; exit 1; }
+endef
+
+# Compare the worst slacks of each port group: label, block's log, hand-off log
+# A hand-off slack above the block's fails, because the top would then pass a path that the block misses. The
+# 0.02 ps allow for the arrivals written to 0.01 ps.
+define compare_slacks
+awk -v label="$(1)" '$$1 == "handoff" && $$2 == "slacks:" {slacks[FILENAME == ARGV[1] ? "block" : "handoff", $$3] = $$4 " " $$5} \
+	    END {count = split("clk_in clk_out pclk_in pclk_out", groups, " "); \
+	        for (group = 1; group <= count; group++) { \
+	            split(slacks["block", groups[group]], block, " "); split(slacks["handoff", groups[group]], handoff, " "); \
+	            for (check = 1; check <= 2; check++) { \
+	                if (block[check] == "" || handoff[check] == "") {print "handoff slacks: no slack of " groups[group]; failed = 1; continue} \
+	                over = handoff[check] - block[check] > 0.02; failed = failed || over; \
+	                printf "handoff slacks: %s %-8s %-5s block %9s ps, hand-off %9s ps, %+7.2f ps%s\n", label, groups[group], \
+	                    check == 1 ? "setup" : "hold", block[check], handoff[check], handoff[check] - block[check], over ? ", FAIL" : ""}} \
+	        exit failed}' $(2) $(3)
+endef
+
+# Compare one revision at both corners and in both modes: folder, database, period, name
+define revision_slacks
+	@mkdir -p $(HANDOFF_SLACK_DIR)
+	@for corner in $(HANDOFF_CORNERS); do for mode in func shift; do \
+	    sdc=$$([ $$mode = func ] && echo $(FLOW_SDC) || echo $(FLOW_SHIFT_SDC)); \
+	    log=$(HANDOFF_SLACK_DIR)/$(4)_$${mode}_$$corner; \
+	    echo "handoff: timing $(4) in $$mode mode at $${corner^^}"; \
+	    $(call time_ports,$$log.block.log,$(2),$(1)/aulla_ccs_$$corner.spef,$$corner,$(3),$$sdc); \
+	    $(call time_ports,$$log.handoff.log,$(2),$(1)/aulla_ccs_$$corner.spef,$$corner,$(3),$(1)/aulla_ccs_$${mode}_$$corner.sdc); \
+	    $(call compare_slacks,$(4) $$mode $${corner^^},$$log.block.log,$$log.handoff.log) || exit 1; \
+	done; done
+endef
+
+handoff-slacks: $(addprefix $(HANDOFF_DIR)/base/,$(HANDOFF_VIEWS)) $(addprefix $(HANDOFF_DIR)/800/,$(HANDOFF_VIEWS))
+	$(call revision_slacks,$(HANDOFF_DIR)/base,$(HANDOFF_BASE_DB),$(HANDOFF_BASE_PERIOD),base)
+	$(call revision_slacks,$(HANDOFF_DIR)/800,$(HANDOFF_800_DB),$(HANDOFF_800_PERIOD),800)
+	@echo "handoff: no hand-off port slack above the block's"
+
+# The base's SS functional file timed at FF, whose input hold must come out above the block's
+handoff-slacks-case: FAST_SPEF := $(HANDOFF_DIR)/base/aulla_ccs_ff.spef
+handoff-slacks-case: $(HANDOFF_DIR)/base/aulla_ccs_func_ss.sdc $(addprefix $(HANDOFF_DIR)/base/,$(HANDOFF_VIEWS))
+	@mkdir -p $(HANDOFF_CASE_DIR)
+	@$(call time_ports,$(HANDOFF_CASE_DIR)/slacks.block.log,$(HANDOFF_BASE_DB),$(FAST_SPEF),ff,$(HANDOFF_BASE_PERIOD),$(FLOW_SDC))
+	@$(call time_ports,$(HANDOFF_CASE_DIR)/slacks.handoff.log,$(HANDOFF_BASE_DB),$(FAST_SPEF),ff,$(HANDOFF_BASE_PERIOD),$<)
+	@if $(call compare_slacks,base func SS file at FF,$(HANDOFF_CASE_DIR)/slacks.block.log,$(HANDOFF_CASE_DIR)/slacks.handoff.log); then \
+	    echo "handoff: the slack comparison passed the SS file at FF"; exit 1; \
+	fi
+	@echo "handoff: the slack comparison failed on the SS file at FF as it should"
