@@ -86,13 +86,19 @@ from the routed database of its revision:
    * - ``aulla_ccs_ff.spef``
      - Extracted parasitics
      - FF
-   * - ``aulla_ccs_func.sdc``
-     - Functional constraints, with the revision's period and clock
-       arrivals written in
-     - both
-   * - ``aulla_ccs_shift.sdc``
-     - Scan shift constraints, with the revision's clock arrivals written in
-     - both
+   * - ``aulla_ccs_func_ss.sdc``
+     - Functional constraints, with the revision's period and the corner's
+       clock arrivals written in
+     - SS
+   * - ``aulla_ccs_func_ff.sdc``
+     - Functional constraints, as above
+     - FF
+   * - ``aulla_ccs_shift_ss.sdc``
+     - Scan shift constraints, with the corner's clock arrivals written in
+     - SS
+   * - ``aulla_ccs_shift_ff.sdc``
+     - Scan shift constraints, as above
+     - FF
    * - ``aulla_ccs.pins``
      - Pin order
      - none
@@ -108,16 +114,20 @@ minimum period than the SS model, and that both SPEF files cover the same
 nets.
 
 Two checks read the constraints and the chain order as a top level would.
-``scripts/check_handoff_sdc.tcl`` reads both SDC files in OpenSTA with
-nothing but the hand-off netlist and the kit's SS Liberty files of the cells
-and the macros. It reads one command at a time, and it fails on a command
-that is not plain SDC, on any warning or error, and on a file that ends
-inside a command. ``scripts/handoff_chains.py`` traces every chain in the
-hand-off netlist and fails unless each chain's ends, length, clock, stages
-and their polarity equal the delivered order. ``make handoff-sdc-case`` and
-``make handoff-chains-case`` pass only if these checks fail on bad copies
-of the base's files (the SDC file as it was delivered before, and the chain
-order with two stages swapped, a stage missing or a wrong polarity).
+``scripts/check_handoff_sdc.tcl`` reads each of the four SDC files in
+OpenSTA with nothing but the hand-off netlist and the kit's Liberty files of
+the cells and the macros at the file's corner. It reads one command at a
+time, and it fails on a command that is not plain SDC, on any warning or
+error, on a file that ends inside a command, and on a file whose title line
+names another corner than the Liberty files read. ``scripts/handoff_chains.py``
+traces every chain in the hand-off netlist and fails unless each chain's
+ends, length, clock, stages and their polarity equal the delivered order.
+``make handoff-sdc-case`` and ``make handoff-chains-case`` pass only if
+these checks fail on bad copies of the base's files: the SDC file as it was
+delivered first, an SS file without its title line, the FF file read with
+the SS views, each of the four files with a sourced script, an unknown port
+or an unfinished last command, and the chain order with two stages swapped,
+a stage missing or a wrong polarity.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -152,46 +162,64 @@ nodes.
 Constraints
 ~~~~~~~~~~~
 
-The two SDC files hold the constraints that the block was closed with,
-written out as plain SDC for the revision. The functional file has the
-revision's period (1300 or 1250 ps). Neither file sources a script or sets
-a variable, so any SDC reader takes them with the block's netlist and the
-kit's Liberty files. Both propagate the clocks, so read them on the routed
-block with its SPEF. Times are in ps and loads in fF.
+The SDC files hold the constraints that the block was closed with, written
+out as plain SDC for the revision, one file for each mode and corner. The
+functional files have the revision's period (1300 or 1250 ps). No file
+sources a script or sets a variable, so any SDC reader takes them with the
+block's netlist and the kit's Liberty files. They propagate the clocks, so
+read them on the routed block with its SPEF. Times are in ps and loads in
+fF.
+
+Load the SDC file of the corner that you time, with the Liberty files and
+the SPEF of the same corner: ``aulla_ccs_func_ss.sdc`` with the SS Liberty
+files and ``aulla_ccs_ss.spef``, and ``aulla_ccs_func_ff.sdc`` with the FF
+Liberty files and ``aulla_ccs_ff.spef``. The port delays hold the clock
+arrival of one corner, and the clock arrives 78 to 94 ps earlier at FF than
+at SS. The SS file timed at FF leaves input hold 78 ps optimistic.
 
 The block's own constraints count each port budget from the clock pin of
-the register whose arrival lies nearest the mean clock arrival at the
-block's registers, which the flow and sign-off find with a script of the
-sign-off command. The hand-off files count from the edge at the block's
-clock pin instead, with the mean arrival written in:
+one register, the one whose arrival lies nearest the mean clock arrival at
+the block's registers, which the flow and sign-off find with a script of
+the sign-off command. The timer takes that register's late arrival for the
+input setup and output hold checks, and its early arrival for input hold
+and output setup. The hand-off files count from the edge at the block's
+clock pin instead, with these arrivals written in:
 
-* each input delay is the budget plus the arrival (a minimum of the arrival
-  itself), and
-* each output delay is the budget less the arrival (a minimum of minus the
-  arrival).
+* an input's maximum delay is its budget plus the late arrival, and its
+  minimum delay is the early arrival, and
+* an output's maximum delay is its budget less the early arrival, and its
+  minimum delay is minus the late arrival.
 
-The arrival is measured in the hand-off's own SS session on the routed
-database, with the parasitics of ``aulla_ccs_ss.spef``. It is the mean over
-the registers that the rising edge clocks, leaving out the macros and the
-clock gates, of the latency midway between the early and the late arrival:
+Each corner's arrivals are measured in that corner's own session of the
+hand-off, on the routed database with the corner's SPEF and with the
+block's driving cells on every input, at the register that the block's
+constraints name at that corner. Both revisions have the same arrivals:
 
-========= ================ ===================
-Clock     Base (1.30 ns)   800 MHz (1.25 ns)
-========= ================ ===================
-``clk``   221.9 ps         221.9 ps
-``pclk``  79.7 ps          79.7 ps
-========= ================ ===================
+======== ======= =========== =========== ====================================================
+Clock    Corner  Early       Late        Register
+======== ======= =========== =========== ====================================================
+``clk``  SS      215.34 ps   254.33 ps   ``u_step_table.stage2_word[42]$_SDFF_PP0_``
+``clk``  FF      137.54 ps   160.84 ps   ``u_ready_window.g_step[47].fields[43]$_SDFF_PP0_``
+``pclk`` SS      86.07 ps    101.44 ps   ``u_apb.rdata[7]$_SDFFE_PP0P_``
+``pclk`` FF      55.93 ps    64.80 ps    ``u_apb.rdata[12]$_SDFFE_PP0P_``
+======== ======= =========== =========== ====================================================
 
-A comment above the port delays of each file gives these arrivals with the
-database, its DEF md5 and the session log that measured them. The shift
-file uses the same arrivals, because both modes share the clock tree. The
-sign-off runs measured 235.3 ps on ``clk`` in their own sessions (Clocks
-below), and that figure is not the one written in.
+A comment above the port delays of each file names the register and gives
+its arrivals, with the database, its DEF md5 and the session log that
+measured them. The shift files use the functional arrivals, because both
+modes share the clock tree and name the same register.
 
-The timer then counts from that register's own arrival, where the hand-off
-files count from the mean. On the base at SS, the worst port slacks on ``clk``
-under the hand-off file differ from those under the block's own constraints
-by -6.5 ps (outputs, setup) to +32.4 ps (inputs, setup) in run 035.
+``make handoff-slacks`` times the block's own constraints and each hand-off
+file on the same database and SPEF, for both revisions, corners and modes,
+and fails if a hand-off port slack comes out above the block's. The input
+slacks are equal to within 0.01 ps. The output slacks under the hand-off
+files are lower by 13.0 ps on ``clk`` at SS and 7.5 to 7.9 ps at FF, and by 4.7 to
+15.3 ps on ``pclk``. In the block's own timing, the captured output is
+clocked at the reference register, so the timer removes the pessimism of
+the clock tree that it shares with the launching register (at least the
+trunk). An output delay taken from the clock pin has no clock path, so no
+such credit applies, and the hand-off files err on the safe side by that
+amount. Run 035 gives the whole comparison.
 
 Scan chain order
 ~~~~~~~~~~~~~~~~
@@ -306,9 +334,6 @@ script, over flops and macro clock pins, with the late derate:
    * - Mean arrival at the registers, sign-off, SS
      - 235.3 ps (runs 028 and 034)
      - 235.3 ps (runs 029 and 034)
-   * - Mean arrival at the registers, hand-off session, SS
-     - 221.9 ps (run 035)
-     - 221.9 ps (run 035)
    * - Limit on insertion delay and on skew
      - 350 ps and 80 ps
      - 350 ps and 80 ps
@@ -328,9 +353,9 @@ The shares count from the mean arrival of the clock at the block's
 registers, not from the clock pin, so a top that balances its tree to that
 arrival can use the whole budget. Inputs have a minimum delay of 0 from the
 same reference, and the block meets hold at its inputs with it. The
-hand-off SDC files state the same budgets from the clock pin, with the
-arrival added to each input delay and taken from each output delay
-(Constraints above).
+hand-off SDC files state the same budgets from the clock pin, with each
+corner's arrival at the reference register added to each input delay and
+taken from each output delay (Constraints above).
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +513,7 @@ The base figures come from run 028 and the 800 MHz figures from run 029, the
 whole sign-off runs that signed the two revisions off, on the layout of
 commit 211a3fd and its ECO round. ``make
 handoff`` built the views of both revisions from their routed databases, and
-its checks passed (run 035 for the SDC files and the chain order). The models and the abstract were read back into OpenSTA
+its checks passed (run 035 for the SDC files, their port slacks and the chain order). The models and the abstract were read back into OpenSTA
 and OpenROAD without errors when the rules were first written. No top level
 has used the views yet.
 
