@@ -371,13 +371,14 @@ def assign_units(design, cells, macros):
     print(f"Pictures: {len(cells)} cells, {named} named in a unit, {len(clock)} in the clock tree", flush=True)
 
     # Link each anonymous cell to the cells on its nets. Clock nets and wide nets such as resets and scan
-    # enable are left out, because they join every unit.
+    # enable are left out, because they join every unit. Members are sorted, because the order of a set of
+    # names changes from one Python process to the next, and with it the sums and ties of the votes below.
     neighbours = defaultdict(list)
     for net in design["nets"]:
         if net["use"] != "SIGNAL":
             continue
-        members = {instance for instance, _ in net["connections"]
-                   if (instance in cells or instance in macros) and instance not in clock}
+        members = sorted({instance for instance, _ in net["connections"]
+                          if (instance in cells or instance in macros) and instance not in clock})
         if len(members) < 2 or len(members) > vote_fanout_limit:
             continue
         weight = 1.0 / (len(members) - 1)
