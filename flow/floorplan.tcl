@@ -107,14 +107,19 @@ proc on_track {layer value} {
     expr {($origin + $track * $step) / double($dbu)}
 }
 
-# Size a pin to the layer's width and the length that its least area needs, on the manufacturing grid
+# Size a pin to the layer's width and the length that its least area needs. The pin is centred on its location, so
+# the length is rounded up to two manufacturing grid steps, which keeps both ends on the grid.
 proc pin_size {layer} {
     set tech [ord::get_db_tech]
     set dbu [$tech getDbUnitsPerMicron]
+    if {![$tech hasManufacturingGrid]} {
+        error "Floorplan: the technology has no manufacturing grid"
+    }
+    set step [expr {2 * [$tech getManufacturingGrid]}]
     set tech_layer [$tech findLayer $layer]
     set width [expr {[$tech_layer getWidth] / double($dbu)}]
     set length [expr {max(2 * $width, [$tech_layer getArea] / double($dbu * $dbu) / $width)}]
-    list $width [expr {ceil($length * 500 - 1e-6) / 500.0}]
+    list $width [expr {ceil($length * $dbu / $step - 1e-6) * $step / double($dbu)}]
 }
 
 proc pin_shape {edge width length} {
@@ -237,6 +242,8 @@ if {[llength $ports]} {
 
 # Spread each edge's ports evenly over its free stretch, alternating the two layers. The clock takes the corner
 # place on the south edge, and the east ports stay below the staging row.
+# Each stretch starts 2 um inside the core corner, so that the first pins of two edges stand about 5 um apart
+# (clk at x 4.048 um, the first west pin at y 3.180 um) and their access wires do not meet in the corner.
 set corner_room 2.0
 set spans [dict create \
     south [list [expr {$core_left + $corner_room}] [expr {$core_right - $corner_room}]] \

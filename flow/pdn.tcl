@@ -29,7 +29,10 @@ set middle [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu - [[$block getCoreAre
 set pair_height [expr {2 * $upper_strap_width + $upper_strap_spacing}]
 set m8_offset [expr {fmod($middle - $pair_height / 2, $m8_pitch)}]
 
-# Core grid: rails on M1 and M2, sparse M5 straps, then M8 and M9 straps that carry the current to the M9 pins
+# Core grid: rails on M1 and M2, sparse M5 straps, then M8 and M9 straps that carry the current to the M9 pins.
+# The M5 and M9 straps alternate VDD and VSS every half pitch, so no cell lies more than a quarter pitch across
+# from the nearest strap. They start a quarter pitch inside the core, which holds the cells at its edge to that
+# distance too.
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins

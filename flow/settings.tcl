@@ -48,7 +48,8 @@ set chunk_track_phase 0.040
 
 # Corridor between the staging row and the chunk tables. The read selects stand along the row's south face, and
 # both read buses, 2 x 256 bits, run through it to the send ports. At half of the M2, M4 and M6 tracks they need
-# about 16 um.
+# about 16 um, and the write buses cross the corridor at the middle of the row too. The gap is two M8 pitches,
+# because one was too narrow (run 003) and 24 um routed no better (run 011).
 set write_bus_gap 21.6
 
 # Rows and taps
@@ -111,13 +112,29 @@ set tree_max_skew 40
 # ahead of the mean flop, moved to another only for a gain of 5 ps, and gets a second buffer if it still comes
 # 20 ps early.
 set macro_clock_buffer BUFx6f_ASAP7_75t_SL
+
+# Delay of the buffer itself at SS, 19 to 24 ps in its Liberty table at 20 ps of input slew and 6 to 12 fF
 set macro_buffer_delay 20
+
+# The tree below the trunk was sized for about 150 ps over its four levels, so a net of any level can feed a macro
 set macro_feed_window 150
+
+# A long feed loads an upper tree net and delays every flop below it. Feeds kept within 40 um and chosen on global
+# routes took the skew from 71.8 ps to 39.6 ps (run 010).
 set macro_feed_reach 40.0
+
+# The global route times a clock wire within about 10 ps of its routed delay, and a move must gain half of that
 set macro_feed_gain 5
+
+# The passes moved 11, 4 and 1 feeds on the present layout, so a fourth would change little
 set macro_feed_passes 3
+
+# Buffers stand 10.8 um below a table's clock pins or below a staging macro's halo, the distance with which the
+# pin columns first routed clean (run 005)
 set macro_buffer_drop 10.8
-set macro_early_limit 20
+
+# A second buffer helps only a macro that comes at least its delay early
+set macro_early_limit $macro_buffer_delay
 
 # Timing repair after the tree, in ps. Functional hold ends other than scan inputs get 15 ps at routing, which
 # leaves about 10 ps on the extracted wires for the 800 MHz ECO.
