@@ -96,8 +96,8 @@ Checks
 The clock script was seen to fail. On the tree with the macros on the
 nearest leaves it reported ``clk insertion over the limit`` and ``clk skew
 over the limit`` and exited with 1. On the routed database of run 006 with
-``SKEW_LIMIT=10`` it reported ``clk skew 45.0 ps ... (limit 10)`` and ``clk
-skew over the limit`` and exited with 1. The SLVT script counts standard
+``SKEW_LIMIT=10`` it reported a skew of 45.0 ps against the limit of 10 ps
+and ``clk skew over the limit`` and exited with 1. The SLVT script counts standard
 cells without fill, decap and taps, and on the same database with
 ``SLVT_LIMIT=0.01`` it reported ``FAIL, SLVT share 1.29% over the limit of
 1.00%`` and exited with 1.

@@ -95,7 +95,7 @@ from a scratch copy of the configuration. Slack and clocks passed, and
 electrical failed one item of 13::
 
     FAIL  electrical   12 of 13 items passed, 234 s
-            fail port_buffers: 417 ports meet logic with no buffer or pad between: apb_addr[10], ...
+            fail port_buffers: 417 ports meet logic with no buffer or pad between: apb_addr[10], [rest of the line not kept]
     PASS  slack        42 of 42 items passed, 235 s
     PASS  clocks       16 of 16 items passed, 1653 s
 

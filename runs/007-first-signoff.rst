@@ -16,10 +16,10 @@ Result
 Twenty-five checks passed and four failed. The verdict was SIGNOFF FAIL::
 
     FAIL  drc          3 of 5 items passed, 1194 s
-            fail rule/M6.W.2: 7 of 'Max. vertical width of M6 : 640nm' at (56.78, 99.64) ...
-            fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 ...' at (100.12, 24.98), (162.51, 34.43)
+            fail rule/M6.W.2: 7 of 'Max. vertical width of M6 : 640nm' at (56.78, 99.64) [rest of the line not kept]
+            fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (100.12, 24.98), (162.51, 34.43) [rest of the line not kept]
     ERROR power        0 of 1 items passed, 254 s
-            error run: power.workload is plusargs, or one of the bench's runs: test=workload,seed=1, ...
+            error run: power.workload is plusargs, or one of the bench's runs: test=workload,seed=1, [rest of the line not kept]
     ERROR ir           0 of 1 items passed, 254 s
     ERROR record       0 of 1 items passed, 0 s
             error run: runs/signoff.csv has no row for aulla_ccs: run once with --record, and commit it

@@ -16,7 +16,7 @@ Static drop now passes on both rails. One DRC marker remains::
 
     PASS  ir           2 of 2 items passed, 815 s
     FAIL  drc          3 of 4 items passed, 984 s
-            fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 ...' at (129.39, 58.99)
+            fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (129.39, 58.99) in aulla_ccs; stock blocks have none
 
 Diagnosis
 ---------

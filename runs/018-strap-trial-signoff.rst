@@ -18,7 +18,7 @@ Every check that reported passed but DRC::
     PASS  slack        42 of 42 items passed, 353 s
     PASS  ir           2 of 2 items passed, 754 s
     FAIL  drc          3 of 4 items passed, 848 s
-            fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 ...' at (164.56, 77.36) in aulla_ccs
+            fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (164.56, 77.36) in aulla_ccs; stock blocks have none
 
 The marker lies in ``_078471_`` (``AO21x1_ASAP7_75t_R``), a read select at
 the row's south face. It is the fault of run 012: the V0 sits on a

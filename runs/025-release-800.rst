@@ -18,7 +18,7 @@ The release run failed at the frozen check alone. Every other check passed,
 and the record check found the figures of run 023::
 
     ERROR frozen       0 of 1 items passed, 34 s
-            error run: frozen.start is the final layout itself [open: tool: ...]
+            error run: frozen.start is the final layout itself [open: tool: the ECO round changed no instance, so the 800 MHz layout is the base's byte for byte (both DEFs md5 5ce6b6d7), and the frozen check stops on it ('frozen.start is the final layout itself') instead of comparing; the project's count script stands in: 0 instances added, removed, resized or moved against 60,159 (run 023), with the clock tree, pins and outline the base's because the layout is the same file content]
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF FAIL aulla_ccs_800 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
 

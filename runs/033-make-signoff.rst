@@ -41,5 +41,7 @@ rewritten. The DRC check ran its default draw of 77 windows, as in run 028.
 Correction
 ----------
 
-The two lock lines of the excerpt are shortened, because the sign-off
-command's own line named the folder where it looks for the locked limits.
+The excerpt leaves out the lock check's line of each run, with a marked
+cut in its place, because that line names the folder outside the
+repository where the sign-off command looks for the locked limits. An
+earlier version of the excerpt had reworded both lines instead.
