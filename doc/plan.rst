@@ -314,11 +314,13 @@ Clock tree
 
 ``clk`` enters at the southwest corner, where the endpoint's clock spine
 ends, but the staging row and most flops sit toward the east. A buffered
-trunk on M6 and M7 runs from the pin to the centre of the sinks, and the tree
-below it is built with a skew bound. The SRAM clock pins join the tree after
-it is built, each through a buffer of its own fed from a tree net within
-40 um. The feeds are chosen on a global route of the tree, because the
-placement estimate of a long clock wire was up to 60 ps slow (run 010). The
+trunk runs from the pin to the centre of the sinks, and the tree below it is
+built with a skew bound. Every clock net, the trunk included, may be routed
+on M4 to M7. The trunk needs no layer range of its own, because the router
+lays its long segments on M6 and M7 (run 040). The SRAM clock pins join the
+tree after it is built, each through a buffer of its own fed from a tree net
+within 40 um. The feeds are chosen on a global route of the tree, because
+the placement estimate of a long clock wire was up to 60 ps slow (run 010). The
 staging macros' clock pins are at the north end of their pin edge (see
 `Staging row`_), about 84 um above the row's south face, and their buffers
 stand at the foot of the pin column, where tree nets reach.
@@ -421,11 +423,16 @@ pairs' read data and both write buses crossing the row. The routing stage
 holds back 10% of M6 and 25% of the other layers. No pin lies on M6, and
 over the macros the detailed router fills all nine M6 tracks of a 0.57 um
 gcell row, while a 15% reserve left single tracks of overflow at the pin
-edges (run 027).
+edges (run 027). The clock stage still holds back 15% of M6 in the global
+routes on which it balances the macro clock feeds. The feeds were balanced
+with that reserve, and keeping it left the clock tree unchanged when the
+routing stage's reserve was lowered (run 027).
 
-The read buses need about 23 um of height below the row at 60% of the M4
-and M6 tracks (512 / (0.6 x (1 / 0.048 + 1 / 0.064))), so the corridor also
-uses M2.
+The read buses need about 16 um of height below the row at half of the M2,
+M4 and M6 tracks (512 / (0.5 x (1 / 0.036 + 1 / 0.048 + 1 / 0.064))). The
+corridor is 21.6 um, two M8 pitches, because the write buses cross it at
+the middle of the row as well. A 10.8 um corridor was too narrow once the
+netlist grew (run 003), and 24 um routed no better than 21.6 um (run 011).
 
 Other macros and logic
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -457,8 +464,10 @@ table. The link port registers sit at the east edge below the row, and the
 DMA, intake and completion registers at the west edge. Macros are placed in
 R0 or MY only.
 
-Tap cells are placed at 30 um in each row. Halos and channels are sized so
-that the short rows beside and between macros hold taps too.
+Tap cells are placed at a distance of 25 um in each row, and the floorplan
+check requires every site to lie within 30 um of a tap. The farthest site
+is 24.9 um from its tap (run 034). Halos and channels are sized so that
+the short rows beside and between macros hold taps too.
 
 Pins
 ~~~~
