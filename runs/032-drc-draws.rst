@@ -80,3 +80,12 @@ the same cells and wires as the base's GDS, where every window was
 checked. The scratch script that forecast the draws is not kept, and the
 one-off placement of the ECO's cells on the grid was not written as a
 project script.
+
+Correction
+----------
+
+Run 040 counted these draws again with the project's scripts. The ECO's 66
+changed cells lie in 16 windows, not 20, because the one-off placement took
+every cell as 3 um wide, and the two 800 MHz draws cover all 16. The
+excerpt of the 800 MHz count, which a scratch copy of the script printed,
+is now a marked cut.

@@ -39,3 +39,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 037-eco-change-list,eco,0.0101,0.0,0.0108,-,0,21559
 038-ready-window-region,routing,0.0319,0.0,0.0090,238,0,21469
 039-staging-address-survivor,bench,-,-,-,-,-,-
+040-drc-coverage,drc,-,-,-,0,0,21557
