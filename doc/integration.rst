@@ -517,8 +517,29 @@ its checks passed (run 035 for the SDC files, their port slacks and the chain or
 and OpenROAD without errors when the rules were first written. No top level
 has used the views yet.
 
-Sign-off's DRC checks a sample of 10 um windows in each run, drawn with a
-weight that grows with the signal wire in the window. Over 49 draws it
-checked all 384 windows of the base's GDS, all clean (runs 028, 031 and
-032). The 800 MHz revision's GDS differs only in the Vt of 66 cells, and
-every window that holds them was checked on it (runs 029 and 032).
+Sign-off's DRC check runs the deck on 77 of the block's 384 windows of about
+10 um in each draw, drawn with a weight that grows with the signal wire in
+the window. No draw found a marker in a judged rule:
+
+=========== ====== ================= =========================================
+Revision    Draws  Windows covered   Runs
+=========== ====== ================= =========================================
+base        49     384 of 384        030, 031, 032 and 040
+800 MHz     2      126 of 384        029, 032 and 040
+=========== ====== ================= =========================================
+
+The 800 MHz revision's layout differs from the base's only in the 66 cells
+that its ECO round changed, and its two draws cover all 16 windows that hold
+them. The 258 windows that no 800 MHz draw took were checked only on the
+base's GDS, which holds the same cells and wires there. The windows of each
+draw are listed in ``runs/drc_coverage_base.txt`` and
+``runs/drc_coverage_800.txt``. The last twelve base seeds were chosen from a
+forecast of each seed's windows by a scratch script, which was not kept
+because it repeats the sign-off command's own sampling. The coverage is
+counted from the clips that the draws wrote. Markers in rules that stock
+blocks break too were found in 13 to 15 of the deck's 258 rules in each draw
+and are not judged, so run the chip's own DRC over the block's full area.
+
+The kit has no LVS deck. Sign-off's LVS check traced the GDS's metal and
+vias to the cells' pins, extracted no device, and took the macros as black
+boxes at their LEF pins (runs 028 and 029).
