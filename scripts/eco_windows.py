@@ -1,4 +1,4 @@
-# DRC windows of the ECO's changed cells
+# DRC windows of the ECO's changed cells and wires
 
 import argparse
 import hashlib
@@ -17,21 +17,21 @@ def fail(message):
 
 
 def read_def(path):
-    """Units, die, component records by name, and a digest of every line outside COMPONENTS."""
+    """Units, die, component and net records by name, and a digest of every line outside COMPONENTS and NETS."""
     if not os.path.exists(path):
         fail(f"{path} is missing")
-    components = {}
+    records = {"COMPONENTS": {}, "NETS": {}}
     rest = hashlib.sha256()
     units = die = None
-    section = False
+    section = None
     record = ""
     with open(path) as file:
         for line in file:
-            if line.startswith("COMPONENTS "):
-                section = True
+            if line.startswith("COMPONENTS ") or line.startswith("NETS "):
+                section = line.split()[0]
                 continue
-            if line.startswith("END COMPONENTS"):
-                section = False
+            if section and line.startswith("END " + section):
+                section = None
                 continue
             if not section:
                 rest.update(line.encode())
@@ -43,13 +43,31 @@ def read_def(path):
             record += " " + line.strip()
             if record.endswith(";"):
                 words = record.split()
-                components[words[1]] = " ".join(words[2:])
+                records[section][words[1]] = " ".join(words[2:])
                 record = ""
-    if units is None or die is None or not components:
-        fail(f"{path} has no UNITS, DIEAREA or COMPONENTS")
+    components, nets = records["COMPONENTS"], records["NETS"]
+    if units is None or die is None or not components or not nets:
+        fail(f"{path} has no UNITS, DIEAREA, COMPONENTS or NETS")
     if die[0] != 0 or die[1] != 0:
         fail(f"the die of {path} does not start at the origin")
-    return units, die, components, rest.hexdigest()
+    return units, die, components, nets, rest.hexdigest()
+
+
+def wire_boxes(record, units):
+    """Boxes in um of every wire segment and via of a routed net record: left, bottom, right, top."""
+    boxes = []
+    for path in re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)|\bNEW\b", record)[1:]:
+        points = []
+        x = y = None
+        for first, second in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", path):
+            x = x if first == "*" else int(first) / units
+            y = y if second == "*" else int(second) / units
+            if x is None or y is None:
+                fail(f"a wire starts with '*' in: {path.strip()}")
+            points.append((x, y))
+        for start, end in zip(points, points[1:] or points):
+            boxes.append((min(start[0], end[0]), min(start[1], end[1]), max(start[0], end[0]), max(start[1], end[1])))
+    return boxes
 
 
 def read_sizes(paths):
@@ -104,38 +122,50 @@ def main():
 
     # Compare the two layouts
     print(f"eco_windows: reading {arguments.base_def} and {arguments.eco_def}")
-    base_units, base_die, base_cells, base_rest = read_def(arguments.base_def)
-    units, die, eco_cells, eco_rest = read_def(arguments.eco_def)
+    base_units, base_die, base_cells, base_nets, base_rest = read_def(arguments.base_def)
+    units, die, eco_cells, eco_nets, eco_rest = read_def(arguments.eco_def)
     if (base_units, base_die) != (units, die):
         fail("the two DEFs have different units or die areas")
 
-    # Every change outside the components would reach windows that no cell marks
+    # Every change outside the components and the nets would reach windows that neither marks
     if base_rest != eco_rest:
-        fail("the two DEFs differ outside COMPONENTS, so the changed cells do not bound the change")
+        fail("the two DEFs differ outside COMPONENTS and NETS, so the changed cells and wires do not bound the change")
     changed = sorted(name for name in base_cells.keys() | eco_cells.keys()
                      if base_cells.get(name) != eco_cells.get(name))
+    rerouted = sorted(name for name in base_nets.keys() | eco_nets.keys()
+                      if base_nets.get(name) != eco_nets.get(name))
     if not changed:
         fail("the two DEFs have the same components, so there is nothing to place")
-    print(f"eco_windows: {len(changed)} of {len(eco_cells)} components changed, nothing else")
+    print(f"eco_windows: {len(changed)} of {len(eco_cells)} components and {len(rerouted)} of {len(eco_nets)} nets "
+          f"changed, nothing else")
 
-    # Mark every window that a changed cell, grown by the clip margin, reaches in either layout
+    # Mark every window that a changed cell or a wire of a changed net, grown by the clip margin, reaches in
+    # either layout
     sizes = read_sizes(arguments.lef)
     xs, ys = drc_windows.grid_lines(die[2] / units, die[3] / units)
     margin = drc_windows.MARGIN_UM
     cells_in = {}
+
+    def mark(box, name):
+        left, bottom, right, top = box
+        first_column = max(0, int(np.searchsorted(xs, left - margin, "right")) - 1)
+        last_column = min(drc_windows.COLUMNS - 1, int(np.searchsorted(xs, right + margin, "left")) - 1)
+        first_row = max(0, int(np.searchsorted(ys, bottom - margin, "right")) - 1)
+        last_row = min(drc_windows.ROWS - 1, int(np.searchsorted(ys, top + margin, "left")) - 1)
+        for column in range(first_column, last_column + 1):
+            for row in range(first_row, last_row + 1):
+                cells_in.setdefault((column, row), set()).add(name)
+
     for name in changed:
         for record in (base_cells.get(name), eco_cells.get(name)):
-            if record is None:
-                continue
-            left, bottom, right, top = cell_box(record, sizes, units)
-            first_column = max(0, int(np.searchsorted(xs, left - margin, "right")) - 1)
-            last_column = min(drc_windows.COLUMNS - 1, int(np.searchsorted(xs, right + margin, "left")) - 1)
-            first_row = max(0, int(np.searchsorted(ys, bottom - margin, "right")) - 1)
-            last_row = min(drc_windows.ROWS - 1, int(np.searchsorted(ys, top + margin, "left")) - 1)
-            for column in range(first_column, last_column + 1):
-                for row in range(first_row, last_row + 1):
-                    cells_in.setdefault((column, row), set()).add(name)
-    print(f"eco_windows: the changed cells reach {len(cells_in)} windows")
+            if record is not None:
+                mark(cell_box(record, sizes, units), name)
+    for name in rerouted:
+        for record in (base_nets.get(name), eco_nets.get(name)):
+            if record is not None:
+                for box in wire_boxes(record, units):
+                    mark(box, "net " + name)
+    print(f"eco_windows: the changed cells and wires reach {len(cells_in)} windows")
 
     # Place each draw's clips, and hold the draws to the ECO's own layout
     eco_md5 = file_md5(arguments.eco_def)
@@ -155,13 +185,13 @@ def main():
     for window in sorted(cells_in):
         covering = [os.path.basename(folder) for folder, windows in draws.items() if window in windows]
         name = drc_windows.window_name(window)
-        print(f"eco_windows: {name}: {len(cells_in[window])} changed cells, covered by "
+        print(f"eco_windows: {name}: {len(cells_in[window])} changed cells and nets, covered by "
               f"{', '.join(covering) if covering else 'no draw'}")
         if not covering:
             uncovered.append(name)
     if uncovered:
         fail(f"{len(uncovered)} of {len(cells_in)} windows with changed cells are in no draw: {' '.join(uncovered)}")
-    print(f"eco_windows: pass, {len(changed)} changed cells in {len(cells_in)} windows, all covered by "
+    print(f"eco_windows: pass, {len(changed)} changed cells and {len(rerouted)} changed nets in {len(cells_in)} windows, all covered by "
           f"{len(draws)} draws")
 
 
