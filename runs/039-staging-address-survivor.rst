@@ -153,6 +153,46 @@ does not show the fault and the cause above explains why. A change that
 lets a written chunk wait, such as a send port with a ready input, would
 make ``stage_hold`` the run that shows it.
 
+The other eight survivors
+-------------------------
+
+Each reason in the pending list was read against the same question, which
+case it leaves out. This is a reading of the RTL, and no run was made for it.
+
+============================== ================================================
+Survivor                       Case that the reason leaves out
+============================== ================================================
+Chunk-table write clock        A read of the same word at the edge that ends
+inverted                       the write cycle. A slot's header is read only
+                               after its beat 0 arrives, and the slot is not
+                               granted again before its beat 3 has left.
+``dma_tx`` choose phase        An arrived chunk left over from an earlier
+                               cycle. By the rate argument above none exists,
+                               and ``stage_hold`` ran against it and passed.
+Step-number reset              The step field of an invalid window entry read
+                               after a core reset in mid-traffic. The
+                               ``core_reset`` and ``reset_sweep`` runs already
+                               do this.
+Unreset APB acknowledge stage  An APB reset while the core still holds the
+                               acknowledge high. ``apb_reset`` and
+                               ``reset_sweep`` reach every point of an access,
+                               and the interface leaves the wait states open.
+``dma_tx`` queue place slot    The slot register loaded at a choose with no
+reset value                    candidate. The value is gated off before the
+                               read enable and the slot return, so only a
+                               gate-level unknown-value check could see it.
+Status read start inverted     A live count (``GRANTS``, a credit count) read
+                               while traffic runs. A one-cycle shift stays
+                               within what the interface allows.
+Read enable stuck at 1         A read and a write of one word in one cycle.
+                               The state table bypasses it, and a chunk-table
+                               slot cannot be reused that fast.
+Arrived flag stuck at 1        A free entry whose count is not zero, or 32
+                               early decrements wrapping the count. Neither is
+                               legal, since a step has at most 15
+                               predecessors, which ``barrier`` reaches.
+============================== ================================================
+
 What was not checked
 --------------------
 
