@@ -97,7 +97,7 @@ the top-level testbench (``+test=NAME``), listed in the testbench guide.
      - The ECO budget checked per round lets two rounds of 2.5% change 5% of instances.
      - moderate
      - Changed instances are counted against the frozen database, in total over all rounds.
-     - ``scripts/eco_count.tcl`` counts the final round against the base: 25 changed instances, 1.4% of the budget, on the base of run 014 (run 015), none on the base of run 021, and 25 again on the current base (run 027); ``make eco-count-case`` shows it failing on a round over budget
+     - ``scripts/eco_count.tcl`` counts the final round against the base: 25 changed instances, 1.4% of the budget, on the base of run 014 (run 015), none on the base of run 021, 25 again on the current base (run 027), and 58 with the committed change list that repairs hold to a margin of 0 (runs 037 and 041); ``make eco-count-case`` shows it failing on a round over budget
    * - R17
      - Sparse M5 straps can miss a register file, so its supply pins reach no grid.
      - moderate

@@ -27,26 +27,23 @@ power grid and clock tree:
    * - base
      - 1.30 ns
      - 770 MHz
-     - routed, with GDS, signed off (run 028)
+     - routed, with GDS, signed off (run 041)
    * - 800 MHz
      - 1.25 ns
      - 800 MHz
      - the base's layout with the ECO round's change list applied, with
-       GDS, signed off with the list of 25 Vt swaps (run 029)
+       GDS, signed off (run 041)
 
 Take the base views into the top level first. The 800 MHz views replace
 them once the fabric's own closure at 800 MHz is approved. The ECO round
 applies a committed list of cell changes to the base and runs no repair at
 build time, so the 800 MHz views change only when the list or the base
-does. The signed-off list swapped 25 cells in Vt, changed the masters of 41
-fill cells beside them, and changed nothing else, so the two revisions have
-the same abstract, pin order, outline, macros, power grid, clock tree and
-wires. Their GDS, netlists and SS timing models differ (the FF models came
-out the same in run 034), and their parasitics differ only in the cell
-names of the swapped cells. The list now committed also adds 26 hold
-buffers and resizes 7 buffers, so its revision differs from the base in the
-wires of 61 nets as well (run 037), and it has not had a whole sign-off
-run. The functional constraints are written for each period, so swap all of
+does. The list swaps 25 cells in Vt, resizes 7 buffers and adds 26 hold
+buffers, and the round routes the 61 nets that they touch again and places
+fill cells again beside them (runs 037 and 041). The two revisions
+therefore have the same abstract, pin order, chain order, outline, macros,
+power grid and clock tree, and differ in their GDS, netlists, timing models,
+parasitics, SDC files and the wires of those 61 nets. The functional constraints are written for each period, so swap all of
 these together.
 
 Hand-off views
@@ -323,25 +320,25 @@ script, over flops and macro clock pins, with the late derate:
      - Base (1.30 ns)
      - 800 MHz (1.25 ns)
    * - Insertion delay, latest sink (the state table)
-     - 273.4 ps (own script, run 027)
-     - 273.4 ps (own script, run 027)
+     - 273.4 ps (own script, run 041)
+     - 273.4 ps (own script, run 041)
    * - Insertion delay, earliest sink (a ``dma_tx`` flop)
-     - 237.7 ps (own script, run 027)
-     - 237.7 ps (own script, run 027)
+     - 237.7 ps (own script, run 041)
+     - 237.7 ps (own script, run 041)
    * - Skew over flops and macro clock pins
-     - 35.7 ps (own script, run 027)
-     - 35.7 ps (own script, run 027)
+     - 35.7 ps (own script, run 041)
+     - 35.7 ps (own script, run 041)
    * - Mean arrival at the registers, sign-off, SS
-     - 235.3 ps (runs 028 and 034)
-     - 235.3 ps (runs 029 and 034)
+     - 235.3 ps (run 041)
+     - 235.3 ps (run 041)
    * - Limit on insertion delay and on skew
      - 350 ps and 80 ps
      - 350 ps and 80 ps
 
 Insertion at FF is not measured by the script. The timing models carry the
 tree's delay at each corner (246.4 ps at SS and 159.9 ps at FF as the
-longest clock tree path of the base's models at the smallest input slew,
-run 034). The latest sink is a macro clock pin, whose load comes from the
+longest clock tree path of both revisions' models at the smallest input
+slew, run 041). The latest sink is a macro clock pin, whose load comes from the
 macro's typical view, so the insertion delay and the skew are estimates.
 The ECO kept the tree, so both revisions have the same clock figures.
 
@@ -430,9 +427,9 @@ and its vias down to the pins adds to it.
 =============================== =========================== =================
 Figure                          Base (1.30 ns)              800 MHz (1.25 ns)
 =============================== =========================== =================
-Static drop, VDD                1.22% (run 028)             1.25% (run 029)
-Static drop, VSS                1.62% (run 028)             1.67% (run 029)
-Power in the workload run       83.8 mW (run 028)           85.8 mW (run 029)
+Static drop, VDD                1.22% (run 041)             1.25% (run 041)
+Static drop, VSS                1.62% (run 041)             1.67% (run 041)
+Power in the workload run       83.8 mW (run 041)           85.8 mW (run 041)
 =============================== =========================== =================
 
 The worst node of each net lies at a table macro, VSS at the successor
@@ -509,11 +506,11 @@ Their layouts must be merged at the top level once they exist.
 What was run
 ------------
 
-The base figures come from run 028 and the 800 MHz figures from run 029, the
-whole sign-off runs that signed the two revisions off, on the layout of
-commit 211a3fd and its ECO round. ``make
-handoff`` built the views of both revisions from their routed databases, and
-its checks passed (run 035 for the SDC files, their port slacks and the chain order). The models and the abstract were read back into OpenSTA
+The figures of both revisions come from run 041, the whole sign-off runs of
+``make signoff`` on the release commit of release 1.3, whose base layout is
+that of commit 211a3fd. ``make handoff`` built the views of both revisions
+from their routed databases in the same clone, and its checks passed (runs
+035 and 041 for the SDC files, their port slacks and the chain order). The models and the abstract were read back into OpenSTA
 and OpenROAD without errors when the rules were first written. No top level
 has used the views yet.
 
@@ -525,13 +522,16 @@ the window. No draw found a marker in a judged rule:
 Revision    Draws  Windows covered   Runs
 =========== ====== ================= =========================================
 base        49     384 of 384        030, 031, 032 and 040
-800 MHz     2      126 of 384        029, 032 and 040
+800 MHz     10     243 of 384        043
 =========== ====== ================= =========================================
 
-The 800 MHz revision's layout differs from the base's only in the 66 cells
-that its ECO round changed, and its two draws cover all 16 windows that hold
-them. The 258 windows that no 800 MHz draw took were checked only on the
-base's GDS, which holds the same cells and wires there. The windows of each
+The 800 MHz revision's layout differs from the base's in 594 components
+(the 58 changed instances and the fill cells placed again beside them) and
+in the wires of 61 nets, which reach 64 windows. Its ten draws cover 51 of
+them, and the other 13, mostly along the west and south edges, have not
+been judged by a DRC draw (run 043). The windows that the ECO did not
+change hold the same cells and wires as the base's, whose draws cover them
+all. The windows of each
 draw are listed in ``runs/drc_coverage_base.txt`` and
 ``runs/drc_coverage_800.txt``. The last twelve base seeds were chosen from a
 forecast of each seed's windows by a scratch script, which was not kept
@@ -542,4 +542,4 @@ and are not judged, so run the chip's own DRC over the block's full area.
 
 The kit has no LVS deck. Sign-off's LVS check traced the GDS's metal and
 vias to the cells' pins, extracted no device, and took the macros as black
-boxes at their LEF pins (runs 028 and 029).
+boxes at their LEF pins (run 041).

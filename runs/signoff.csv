@@ -16,16 +16,16 @@ aulla_ccs,timed_endpoints,50478
 aulla_ccs,wire_length_um,727566
 aulla_ccs_800,bench_grants_per_kcycle,500
 aulla_ccs_800,bench_small_grants_per_kcycle,331
-aulla_ccs_800,cell_area_um2,9048.95
+aulla_ccs_800,cell_area_um2,9051
 aulla_ccs_800,core_area_um2,36692.2
 aulla_ccs_800,die_area_um2,37541.8
 aulla_ccs_800,excepted_endpoints,7584
 aulla_ccs_800,exceptions,16
-aulla_ccs_800,hold_slack_ns,0.009233
+aulla_ccs_800,hold_slack_ns,0.010304
 aulla_ccs_800,max_delays_ns,1.25
 aulla_ccs_800,period_ns,1.25
-aulla_ccs_800,power_mw,85.7646
-aulla_ccs_800,setup_slack_ns,0.022779
+aulla_ccs_800,power_mw,85.7659
+aulla_ccs_800,setup_slack_ns,0.022777
 aulla_ccs_800,synth_cells,48163
 aulla_ccs_800,timed_endpoints,50478
-aulla_ccs_800,wire_length_um,727566
+aulla_ccs_800,wire_length_um,727579
