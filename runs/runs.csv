@@ -40,5 +40,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 038-ready-window-region,routing,0.0319,0.0,0.0090,238,0,21469
 039-staging-address-survivor,bench,-,-,-,-,-,-
 040-drc-coverage,drc,-,-,-,0,0,21557
-043-drc-draws-800,drc,-,-,-,0,0,21559
 041-make-signoff-release,sign-off,0.0562,0.0,0.0092,0,0,21557
+042-release-runs,sign-off,0.0228,0.0,0.0103,0,0,21559
+043-drc-draws-800,drc,-,-,-,0,0,21559
