@@ -522,13 +522,13 @@ the window. No draw found a marker in a judged rule:
 Revision    Draws  Windows covered   Runs
 =========== ====== ================= =========================================
 base        49     384 of 384        030, 031, 032 and 040
-800 MHz     10     243 of 384        043
+800 MHz     14     262 of 384        043
 =========== ====== ================= =========================================
 
 The 800 MHz revision's layout differs from the base's in 594 components
 (the 58 changed instances and the fill cells placed again beside them) and
-in the wires of 61 nets, which reach 64 windows. Its ten draws cover 51 of
-them, and the other 13, mostly along the west and south edges, have not
+in the wires of 61 nets, which reach 64 windows. Its fourteen draws cover 53 of
+them, and the other 11, mostly along the west and south edges, have not
 been judged by a DRC draw (run 043). The windows that the ECO did not
 change hold the same cells and wires as the base's, whose draws cover them
 all. The windows of each

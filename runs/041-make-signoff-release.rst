@@ -71,5 +71,5 @@ What was not checked
 
 Each DRC check ran its default draw of 77 windows. The base's other
 windows rest on the draws of runs 031 and 032 on the same layout (run 040).
-The 800 MHz revision's draws are those of run 043, which leave 13 of the 64
+The 800 MHz revision's draws are those of run 043, which leave 11 of the 64
 windows that the ECO changed unjudged.

@@ -35,4 +35,4 @@ What was not run
 
 A release run judges the same default draw of DRC windows as the other
 runs. The seed draws of the 800 MHz revision are those of run 043, which
-leave 13 windows that the ECO changed unjudged.
+leave 11 windows that the ECO changed unjudged.
