@@ -10,10 +10,11 @@ ECO_LAST := $(ECO_DIR)/round1
 ECO_FINAL := $(ECO_DIR)/final
 ECO_ENV = $(FLOW_ENV) ECO_DIR=$(ECO_DIR)
 
-.PHONY: eco eco-generate eco-round1 eco-count eco-vt-share eco-clock-report eco-equiv eco-gds eco-count-case \
+.PHONY: eco eco-generate eco-round1 eco-count eco-vt-share eco-clock-report eco-spare-report eco-equiv eco-gds \
+    eco-count-case \
     eco-round-case
 
-eco: $(ECO_FINAL).v $(ECO_FINAL).gds eco-count eco-vt-share eco-clock-report
+eco: $(ECO_FINAL).v $(ECO_FINAL).gds eco-count eco-vt-share eco-clock-report eco-spare-report
 
 eco-round1: $(ECO_DIR)/round1.odb
 
@@ -73,6 +74,10 @@ eco-vt-share: $(ECO_FINAL).odb
 	@echo "eco: counting the SLVT cells of $<"
 	@$(FLOW_ENV) VT_DB=$< $(PNR) -exit scripts/vt_share.tcl > $(ECO_DIR)/vt_share.log 2>&1; \
 	    status=$$?; grep -E '^(vt_share|Error)' $(ECO_DIR)/vt_share.log; test $$status -eq 0
+
+# Spare cells of the revision, which the rounds must leave in reach
+eco-spare-report: $(ECO_FINAL).odb
+	@$(MAKE) --no-print-directory spare-report SPARE_DB=$< SPARE_LOG=$(ECO_DIR)/spare_report.log
 
 # Bad rounds that the count must refuse, each with the line that it must fail on
 ECO_CASE_DIR := $(ECO_DIR)/cases

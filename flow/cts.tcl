@@ -160,15 +160,17 @@ foreach net [$block getNets] {
 }
 
 # Time the tree on estimated wires, for the mean flop arrival and the arrival at each tree net. The clocks must be
-# propagated first, because arrivals read before that mix ideal and propagated latency.
+# propagated first, because arrivals read before that mix ideal and propagated latency. The spare flops behind
+# their closed clock gates have no arrival and are left out.
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC)
 proc time_tree {} {
     global target candidates tree_nets
     set flop_arrivals {}
     foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
-        if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            lappend flop_arrivals [get_property $pin arrival_max_rise]
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]] && $arrival > -1e30} {
+            lappend flop_arrivals $arrival
         }
     }
     set target [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]

@@ -19,20 +19,21 @@ ROUTE_THREADS := 8
 FLOW_ENV = PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(FLOW_SDC) \
     SHIFT_SDC=$(FLOW_SHIFT_SDC) THREADS=$(TOOL_THREADS) PNR_HOOKS=$(PNR_HOOKS)
 
-.PHONY: floorplan scan-swap power-grid global-place scan-stitch place layout-check ci-layout \
-    cts route final gds routed clock-report vt-share
+.PHONY: floorplan scan-swap power-grid global-place spares scan-stitch place layout-check ci-layout \
+    cts route final gds routed clock-report vt-share spare-report spare-report-case
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan-swap: $(FLOW_DIR)/2_scan_swap.odb
 power-grid: $(FLOW_DIR)/3_pdn.odb
 global-place: $(FLOW_DIR)/4_global_place.odb
+spares: $(FLOW_DIR)/4_spares.odb
 scan-stitch: $(FLOW_DIR)/5_scan_stitch.odb
 place: $(FLOW_DIR)/6_place.odb
 cts: $(FLOW_DIR)/7_cts.odb
 route: $(FLOW_DIR)/8_route.odb
 final: $(FINAL_NETLIST)
 gds: $(FINAL_GDS)
-routed: final gds clock-report vt-share pictures
+routed: final gds clock-report vt-share spare-report pictures
 
 # Run one stage script and show its own progress lines: log name, script, settings in its environment
 define run_stage
@@ -51,7 +52,8 @@ $(FLOW_DIR)/1_floorplan.inputs: $(SYNTH_NETLIST) flow/floorplan.tcl
 $(FLOW_DIR)/2_scan_swap.inputs: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl
 $(FLOW_DIR)/3_pdn.inputs: $(FLOW_DIR)/2_scan_swap.odb flow/pdn.tcl
 $(FLOW_DIR)/4_global_place.inputs: $(FLOW_DIR)/3_pdn.odb flow/global_place.tcl $(FLOW_TIMED)
-$(FLOW_DIR)/5_scan_stitch.inputs: $(FLOW_DIR)/4_global_place.odb flow/scan_stitch.tcl
+$(FLOW_DIR)/4_spares.inputs: $(FLOW_DIR)/4_global_place.odb flow/spares.tcl
+$(FLOW_DIR)/5_scan_stitch.inputs: $(FLOW_DIR)/4_spares.odb flow/scan_stitch.tcl
 $(FLOW_DIR)/6_place.inputs: $(FLOW_DIR)/5_scan_stitch.odb flow/place.tcl $(FLOW_TIMED)
 $(FLOW_DIR)/7_cts.inputs: $(FLOW_DIR)/6_place.odb flow/cts.tcl $(FLOW_MODES) $(PNR_HOOKS)
 $(FLOW_DIR)/8_route.inputs: $(FLOW_DIR)/7_cts.odb flow/route.tcl $(FLOW_MODES)
@@ -73,6 +75,9 @@ $(FLOW_DIR)/3_pdn.odb $(FLOW_DIR)/3_pdn.def &: $(FLOW_DIR)/3_pdn.inputs
 
 $(FLOW_DIR)/4_global_place.odb $(FLOW_DIR)/4_global_place.def &: $(FLOW_DIR)/4_global_place.inputs
 	$(call run_stage,4_global_place,global_place)
+
+$(FLOW_DIR)/4_spares.odb $(FLOW_DIR)/4_spares.def &: $(FLOW_DIR)/4_spares.inputs
+	$(call run_stage,4_spares,spares)
 
 $(FLOW_DIR)/5_scan_stitch.odb $(FLOW_DIR)/5_scan_stitch.def $(FLOW_DIR)/5_scan_stitch.v \
     $(FLOW_DIR)/aulla_ccs.chains &: $(FLOW_DIR)/5_scan_stitch.inputs
@@ -108,6 +113,26 @@ vt-share: $(FLOW_DIR)/9_final.odb
 	@echo "layout: counting the SLVT cells of $<"
 	@$(FLOW_ENV) VT_DB=$< $(PNR) -exit scripts/vt_share.tcl > $(FLOW_DIR)/vt_share.log 2>&1; \
 	    status=$$?; grep -E '^(vt_share|Error)' $(FLOW_DIR)/vt_share.log; test $$status -eq 0
+
+# Spare cells of a layout: their mix, share and keep-outs, and each register's distance to a full set
+SPARE_DB = $(FLOW_DIR)/9_final.odb
+SPARE_LOG = $(FLOW_DIR)/spare_report.log
+
+spare-report: $(SPARE_DB)
+	@echo "layout: measuring the spare cells of $<"
+	@$(FLOW_ENV) SPARE_DB=$< $(PNR) -exit scripts/spare_report.tcl > $(SPARE_LOG) 2>&1; \
+	    status=$$?; grep -E '^(spare_report|Error)' $(SPARE_LOG); test $$status -eq 0
+
+# A reach of 10 um leaves registers out of reach, which the report must refuse
+spare-report-case: $(SPARE_DB)
+	@echo "layout: measuring the spare cells of $< at a reach of 10 um"
+	@if $(FLOW_ENV) SPARE_DB=$< SPARE_REACH=10 $(PNR) -exit scripts/spare_report.tcl > $(FLOW_DIR)/spare_case.log 2>&1; then \
+	    cat $(FLOW_DIR)/spare_case.log; echo "spare report: passed at a reach of 10 um"; exit 1; \
+	fi
+	@grep -E '^spare_report' $(FLOW_DIR)/spare_case.log | head -4
+	@grep -q '^spare_report: FAIL, .* lies .* um from the nearest full set' $(FLOW_DIR)/spare_case.log \
+	    || { echo "spare report: failed for another reason, see $(FLOW_DIR)/spare_case.log"; exit 1; }
+	@echo "spare report: failed at a reach of 10 um as it should"
 
 # Floorplan and scan check of a layout: DEF, chain list
 define check_floorplan

@@ -291,6 +291,8 @@ unit_colors = {
 }
 spare_colors = [0x393b79, 0x637939, 0x8c6d31, 0x843c39, 0x7b4173, 0x3182bd]
 clock_color = 0x000000
+spare_color = 0xff0000
+spare_cells = re.compile(r"spare_(s[0-9]+)_")
 unassigned_color = 0xb4b4b4
 macro_fill = 0xf4f4f4
 macro_names = {"u_state_mem": "state", "u_succ_mem": "succ", "u_chunk_mem0": "chunk0",
@@ -363,6 +365,8 @@ def assign_units(design, cells, macros):
     units = {name: name.split(".")[0] for name in macros}
     clock = set()
     for name in cells:
+        if spare_cells.match(name):
+            continue
         if clock_cells.match(name):
             clock.add(name)
         elif "." in name and name.startswith("u_"):
@@ -387,7 +391,7 @@ def assign_units(design, cells, macros):
                 neighbours[member].extend((other, weight) for other in members if other != member)
 
     # Give each anonymous cell the unit that most of its weighted neighbours have, a pass at a time
-    open_cells = [name for name in cells if name not in units and name not in clock]
+    open_cells = [name for name in cells if name not in units and name not in clock and not spare_cells.match(name)]
     for number in range(1, vote_passes + 1):
         decided = {}
         for name in open_cells:
@@ -425,11 +429,24 @@ def draw_floorplan(design, masters, pins, path, width):
         layers[unit] = drawing.layer(unit_colors.get(unit, spare_colors[index % len(spare_colors)]))
     grey = drawing.layer(unassigned_color)
     black = drawing.layer(clock_color)
+    spares = drawing.layer(spare_color)
+    spare_sets = {}
     for name, box in cells.items():
-        if name in clock:
+        spare = spare_cells.match(name)
+        if spare:
+            drawing.box(spares, *box)
+            old = spare_sets.get(spare.group(1), box)
+            spare_sets[spare.group(1)] = (min(old[0], box[0]), min(old[1], box[1]), max(old[2], box[2]),
+                                          max(old[3], box[3]))
+        elif name in clock:
             drawing.box(black, *box)
         else:
             drawing.box(layers[units[name]] if name in units else grey, *box)
+
+    # Ring each spare set, which is too small to see at this scale
+    rings = drawing.layer(spare_color, hollow=True, width=2)
+    for left, bottom, right, top in spare_sets.values():
+        drawing.box(rings, left - 2.0, bottom - 2.0, right + 2.0, top + 2.0)
 
     # Outlines and macros
     drawing.box(drawing.layer(0x808080, hollow=True), *core)
@@ -489,7 +506,8 @@ def draw_floorplan(design, masters, pins, path, width):
 
     # Legend
     entries = [(layers[unit], unit) for unit in names]
-    entries += [(black, "clock tree"), (grey, "unassigned"), (macro_shapes, "macro")]
+    entries += [(black, "clock tree"), (spares, f"spare sets ({len(spare_sets)})"), (grey, "unassigned"),
+                (macro_shapes, "macro")]
     left = -4.4 - max(drawing.width(group[1], size) for group in groups if group[0] == "west")
     right = die[2] + 4.4 + max(drawing.width(group[1], size) for group in groups if group[0] == "east")
     columns = 6

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/settings.tcl
 set_thread_count $thread_count
 source [file dirname [info script]]/libraries.tcl
-read_db $flow_dir/4_global_place.odb
+read_db $flow_dir/4_spares.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

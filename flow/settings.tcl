@@ -71,6 +71,39 @@ set pclk_chain 15
 set plain_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$}
 set synchronizer_pattern {(^|[./])u_[A-Za-z0-9_]*sync[A-Za-z0-9_]*[./]}
 
+# Spare cells. Each set holds the gates that small fixes need, two scan flops and the clock gate that holds
+# them. Sets are chosen from the globally placed registers to reach each one within 20 um, which leaves 10 um of
+# the 30 um reach for legalization and later moves, and 25 um where no site is nearer. The share is planned at
+# 1.25% of the cells at global placement, because the tree, repair and ties add about 13% more cells before the
+# final count, which must hold at least 1%.
+set spare_prefix spare_
+set chunk_master fakeregfile_128x64
+set spare_mix {
+    inv   INVx1_ASAP7_75t_L   2
+    nand2 NAND2x1_ASAP7_75t_L 2
+    nand3 NAND3x1_ASAP7_75t_L 1
+    nor2  NOR2x1_ASAP7_75t_L  2
+    nor3  NOR3x1_ASAP7_75t_L  1
+    aoi21 AOI21x1_ASAP7_75t_L 1
+    oai21 OAI21x1_ASAP7_75t_L 1
+    xor2  XOR2x1_ASAP7_75t_L  1
+    xnor2 XNOR2x1_ASAP7_75t_L 1
+    buf2  BUFx2_ASAP7_75t_L   1
+    buf4  BUFx4_ASAP7_75t_L   1
+    flop  SDFHx1_ASAP7_75t_L  2
+    icg   ICGx1_ASAP7_75t_L   1
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_rows 4
+set spare_site_step 2.5
+set spare_clearance 1.0
+set spare_design_reach 20.0
+set spare_last_reach 25.0
+set spare_spacing 10.0
+set spare_reach 30.0
+set spare_share 0.0125
+set spare_share_limit 0.01
+
 # Placement
 set place_density 0.62
 

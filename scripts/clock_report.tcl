@@ -8,6 +8,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 
+# Open the spare flops' clock gates, as a fix that uses a spare flop does, so that the spares are measured as
+# sinks of the tree with the rest. Their enables are tied low, which leaves them no arrival.
+set spare_gates [get_pins -quiet -of_objects [get_cells -quiet ${spare_prefix}*] -filter "lib_pin_name == ENA"]
+if {[llength $spare_gates]} {
+    set_case_analysis 1 $spare_gates
+}
+puts "clock_report: [llength $spare_gates] spare clock gates opened"
+
 # Limits in ps, which a caller may tighten
 set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : $insertion_limit}]
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : $skew_limit}]
