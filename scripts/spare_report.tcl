@@ -176,7 +176,8 @@ if {$share < $spare_share_limit} {
     fail [format "spares are %.2f%% of the standard cells" [expr {100 * $share}]]
 }
 
-# Measure each register's distance to the nearest full set
+# Measure each register's distance to the nearest full set, and count the registers that each set serves
+set served [dict create]
 set worst 0.0
 set worst_register ""
 set outside 0
@@ -184,10 +185,16 @@ set limit [expr {$reach_limit * $dbu}]
 foreach inst $registers {
     set box [$inst getBBox]
     set nearest Inf
+    set nearest_set ""
     foreach centre $centres {
         lassign $centre set_name x y
-        set nearest [expr {min($nearest, hypot([$box xCenter] - $x, [$box yCenter] - $y))}]
+        set distance [expr {hypot([$box xCenter] - $x, [$box yCenter] - $y)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set nearest_set $set_name
+        }
     }
+    dict incr served $nearest_set
     if {$nearest > $worst} {
         set worst $nearest
         set worst_register [$inst getName]
@@ -198,6 +205,11 @@ foreach inst $registers {
             fail [format "%s lies %.1f um from the nearest full set" [$inst getName] [expr {$nearest / $dbu}]]
         }
     }
+}
+foreach centre [lsort -index 0 $centres] {
+    lassign $centre set_name x y
+    puts [format "spare_report: %s at (%.1f, %.1f) um, nearest set of %d registers" $set_name \
+        [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {[dict exists $served $set_name] ? [dict get $served $set_name] : 0}]]
 }
 puts [format "spare_report: %d registers, farthest %.1f um from a full set (%s), %d beyond %.1f um" \
     [llength $registers] [expr {$worst / $dbu}] $worst_register $outside $reach_limit]
