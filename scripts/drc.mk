@@ -4,9 +4,11 @@
 # draws in the order that they were run. Give other folders on the command line.
 DRC_BASE_DRAWS ?= $(SIGNOFF_DIR) $(sort $(wildcard build/drc-n*))
 DRC_800_DRAWS ?= $(SIGNOFF_800_DIR) $(sort $(wildcard build/drc800-n*))
+DRC_TRIAL_DRAWS ?= build/signoff/aulla_ccs_trial $(sort $(wildcard build/drctrial-n*))
 DRC_CASE_DIR := build/drc_cases
 
-.PHONY: drc-coverage drc-windows-case eco-windows eco-windows-case
+.PHONY: drc-coverage drc-coverage-trial drc-windows-case eco-windows eco-windows-case spare-windows \
+    eco-spare-windows spare-windows-case
 
 # Coverage tables of both revisions, written into runs/
 drc-coverage:
@@ -14,6 +16,10 @@ drc-coverage:
 	    --table runs/drc_coverage_base.txt $(DRC_BASE_DRAWS)
 	$(PYTHON_EXE) scripts/drc_windows.py --title "DRC window coverage of the 800 MHz revision's GDS" \
 	    --table runs/drc_coverage_800.txt $(DRC_800_DRAWS)
+
+drc-coverage-trial:
+	$(PYTHON_EXE) scripts/drc_windows.py --title "DRC window coverage of the functional ECO trial's GDS" \
+	    --table runs/drc_coverage_trial.txt $(DRC_TRIAL_DRAWS)
 
 # A draw folder that holds one clip twice, which the count must refuse
 drc-windows-case:
@@ -51,3 +57,27 @@ eco-windows-case:
 	@grep -q "^eco_windows: FAIL, .* windows with changed cells are in no draw" $(DRC_CASE_DIR)/default_only.log \
 	    || { echo "eco windows: failed for another reason, see $(DRC_CASE_DIR)/default_only.log"; exit 1; }
 	@echo "eco windows: failed on the default draw alone as it should"
+
+# Windows that hold spare cells, on the base's GDS and on the 800 MHz revision's
+SPARE_WINDOWS_DEF = $(FINAL_DEF)
+SPARE_WINDOWS_DRAWS = $(DRC_BASE_DRAWS)
+SPARE_WINDOWS_LOG = $(FLOW_DIR)/spare_windows.log
+
+spare-windows:
+	@mkdir -p $(dir $(SPARE_WINDOWS_LOG))
+	@$(PYTHON_EXE) scripts/eco_windows.py $(SPARE_WINDOWS_DEF) $(SPARE_WINDOWS_DEF) --prefix spare_ \
+	    --lef $(ECO_WINDOWS_LEFS) --draws $(SPARE_WINDOWS_DRAWS) 2>&1 | tee $(SPARE_WINDOWS_LOG)
+
+eco-spare-windows:
+	@$(MAKE) --no-print-directory spare-windows SPARE_WINDOWS_DEF=$(ECO_FINAL).def \
+	    SPARE_WINDOWS_DRAWS="$(DRC_800_DRAWS)" SPARE_WINDOWS_LOG=$(ECO_DIR)/spare_windows.log
+
+# The default draw alone leaves windows of spare sets unchecked, which the check must report
+spare-windows-case:
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) spare-windows \
+	    SPARE_WINDOWS_DRAWS=$(firstword $(DRC_BASE_DRAWS)) SPARE_WINDOWS_LOG=$(DRC_CASE_DIR)/spare_default_only.log; then \
+	    echo "spare windows: passed with the default draw alone"; exit 1; \
+	fi
+	@grep -q "^eco_windows: FAIL, .* windows with spare cells are in no draw" $(DRC_CASE_DIR)/spare_default_only.log \
+	    || { echo "spare windows: failed for another reason, see $(DRC_CASE_DIR)/spare_default_only.log"; exit 1; }
+	@echo "spare windows: failed on the default draw alone as it should"

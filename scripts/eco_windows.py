@@ -118,6 +118,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the sizes of the cells")
     parser.add_argument("--draws", nargs="+", required=True, metavar="OUT_FOLDER",
                         help="--out folders of the DRC draws on the ECO's GDS")
+    parser.add_argument("--prefix", help="mark the cells of the second DEF whose names start with this, "
+                        "instead of the changes")
     arguments = parser.parse_args()
 
     # Compare the two layouts
@@ -130,14 +132,22 @@ def main():
     # Every change outside the components and the nets would reach windows that neither marks
     if base_rest != eco_rest:
         fail("the two DEFs differ outside COMPONENTS and NETS, so the changed cells and wires do not bound the change")
+    what = "changed"
     changed = sorted(name for name in base_cells.keys() | eco_cells.keys()
                      if base_cells.get(name) != eco_cells.get(name))
     rerouted = sorted(name for name in base_nets.keys() | eco_nets.keys()
                       if base_nets.get(name) != eco_nets.get(name))
-    if not changed:
-        fail("the two DEFs have the same components, so there is nothing to place")
+    if arguments.prefix:
+        what = "spare"
+        changed = sorted(name for name in eco_cells if name.startswith(arguments.prefix))
+        rerouted = []
+        print(f"eco_windows: {len(changed)} cells named {arguments.prefix}*")
+    elif not changed and not rerouted:
+        fail("the two DEFs have the same components and nets, so there is nothing to place")
+    if not changed and not rerouted:
+        fail(f"no cell named {arguments.prefix}*")
     print(f"eco_windows: {len(changed)} of {len(eco_cells)} components and {len(rerouted)} of {len(eco_nets)} nets "
-          f"changed, nothing else")
+          f"{what}")
 
     # Mark every window that a changed cell or a wire of a changed net, grown by the clip margin, reaches in
     # either layout
@@ -165,7 +175,7 @@ def main():
             if record is not None:
                 for box in wire_boxes(record, units):
                     mark(box, "net " + name)
-    print(f"eco_windows: the changed cells and wires reach {len(cells_in)} windows")
+    print(f"eco_windows: the {what} cells and wires reach {len(cells_in)} windows")
 
     # Place each draw's clips, and hold the draws to the ECO's own layout
     eco_md5 = file_md5(arguments.eco_def)
@@ -185,14 +195,14 @@ def main():
     for window in sorted(cells_in):
         covering = [os.path.basename(folder) for folder, windows in draws.items() if window in windows]
         name = drc_windows.window_name(window)
-        print(f"eco_windows: {name}: {len(cells_in[window])} changed cells and nets, covered by "
+        print(f"eco_windows: {name}: {len(cells_in[window])} {what} cells and nets, covered by "
               f"{', '.join(covering) if covering else 'no draw'}")
         if not covering:
             uncovered.append(name)
     if uncovered:
-        fail(f"{len(uncovered)} of {len(cells_in)} windows with changed cells are in no draw: {' '.join(uncovered)}")
-    print(f"eco_windows: pass, {len(changed)} changed cells and {len(rerouted)} changed nets in {len(cells_in)} windows, all covered by "
-          f"{len(draws)} draws")
+        fail(f"{len(uncovered)} of {len(cells_in)} windows with {what} cells are in no draw: {' '.join(uncovered)}")
+    print(f"eco_windows: pass, {len(changed)} {what} cells and {len(rerouted)} changed nets in {len(cells_in)} windows, "
+          f"all covered by {len(draws)} draws")
 
 
 if __name__ == "__main__":
