@@ -99,8 +99,8 @@ SIGNOFF_DIR := build/signoff/aulla_ccs
 SIGNOFF_800_CONFIG := signoff/aulla_ccs_800.toml
 SIGNOFF_800_DIR := build/signoff/aulla_ccs_800
 SIGNOFF_FLAGS ?=
-SIGNOFF_OWN := clock-report vt-share spare-report layout-check equiv-final eco-clock-report eco-vt-share eco-spare-report \
-    eco-count eco-equiv
+SIGNOFF_OWN := clock-report vt-share spare-report spare-timing layout-check equiv-final eco-clock-report eco-vt-share \
+    eco-spare-report eco-spare-timing eco-count eco-equiv
 SIGNOFF_SIMS := "scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(SIM_DIR)/scan_shift_base" \
     "scan-shift SCAN_NETLIST=$(ECO_FINAL).v SCAN_DIR=$(SIM_DIR)/scan_shift_800" \
     "reset-x RESET_NETLIST=$(FINAL_NETLIST) RESET_DIR=$(SIM_DIR)/reset_x_base" \

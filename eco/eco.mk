@@ -10,7 +10,7 @@ ECO_LAST := $(ECO_DIR)/round1
 ECO_FINAL := $(ECO_DIR)/final
 ECO_ENV = $(FLOW_ENV) ECO_DIR=$(ECO_DIR)
 
-.PHONY: eco eco-generate eco-round1 eco-count eco-vt-share eco-clock-report eco-spare-report eco-equiv eco-gds \
+.PHONY: eco eco-generate eco-round1 eco-count eco-vt-share eco-clock-report eco-spare-report eco-spare-timing eco-equiv eco-gds \
     eco-count-case \
     eco-round-case
 
@@ -78,6 +78,9 @@ eco-vt-share: $(ECO_FINAL).odb
 # Spare cells of the revision, which the rounds must leave in reach
 eco-spare-report: $(ECO_FINAL).odb
 	@$(MAKE) --no-print-directory spare-report SPARE_DB=$< SPARE_LOG=$(ECO_DIR)/spare_report.log
+
+eco-spare-timing: $(ECO_FINAL).odb
+	@$(MAKE) --no-print-directory spare-timing SPARE_DB=$< SPARE_TIMING_LOG=$(ECO_DIR)/spare_timing.log
 
 # Bad rounds that the count must refuse, each with the line that it must fail on
 ECO_CASE_DIR := $(ECO_DIR)/cases

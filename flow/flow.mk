@@ -20,7 +20,7 @@ FLOW_ENV = PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_NE
     SHIFT_SDC=$(FLOW_SHIFT_SDC) THREADS=$(TOOL_THREADS) PNR_HOOKS=$(PNR_HOOKS)
 
 .PHONY: floorplan scan-swap power-grid global-place spares scan-stitch place layout-check ci-layout \
-    cts route final gds routed clock-report vt-share spare-report spare-report-case
+    cts route final gds routed clock-report vt-share spare-report spare-report-case spare-timing spare-timing-case
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan-swap: $(FLOW_DIR)/2_scan_swap.odb
@@ -133,6 +133,26 @@ spare-report-case: $(SPARE_DB)
 	@grep -q '^spare_report: FAIL, .* lies .* um from the nearest full set' $(FLOW_DIR)/spare_case.log \
 	    || { echo "spare report: failed for another reason, see $(FLOW_DIR)/spare_case.log"; exit 1; }
 	@echo "spare report: failed at a reach of 10 um as it should"
+
+# Shift timing of the scan inputs and outputs that spare flops drive. In functional mode their clock gates are
+# closed, so there the same endpoints have no clocked start and the check must fail.
+SPARE_TIMING_LOG = $(FLOW_DIR)/spare_timing.log
+
+spare-timing: $(SPARE_DB)
+	@echo "layout: timing the spare flops' chain neighbours of $< in shift mode"
+	@$(FLOW_ENV) SPARE_DB=$< SPARE_MODE=shift SPARE_SDC=$(FLOW_SHIFT_SDC) $(PNR) -exit scripts/spare_timing.tcl \
+	    > $(SPARE_TIMING_LOG) 2>&1; status=$$?; grep -E '^(spare_timing|Error)' $(SPARE_TIMING_LOG); test $$status -eq 0
+
+spare-timing-case: $(SPARE_DB)
+	@echo "layout: timing the spare flops' chain neighbours of $< in functional mode"
+	@if $(FLOW_ENV) SPARE_DB=$< SPARE_MODE=func SPARE_SDC=$(FLOW_SDC) $(PNR) -exit scripts/spare_timing.tcl \
+	    > $(FLOW_DIR)/spare_timing_case.log 2>&1; then \
+	    echo "spare timing: passed in functional mode"; exit 1; \
+	fi
+	@grep -q '^spare_timing: FAIL, ' $(FLOW_DIR)/spare_timing_case.log && grep -q 'unconstrained' $(FLOW_DIR)/spare_timing_case.log \
+	    || { echo "spare timing: failed for another reason, see $(FLOW_DIR)/spare_timing_case.log"; exit 1; }
+	@grep -E '^spare_timing: .*(worst|FAIL)' $(FLOW_DIR)/spare_timing_case.log
+	@echo "spare timing: failed in functional mode as it should"
 
 # Floorplan and scan check of a layout: DEF, chain list
 define check_floorplan
