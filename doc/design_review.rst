@@ -3,8 +3,11 @@ Design review
 
 The plan was reviewed in two rounds, each working concrete cases through
 the specification and the plan and keeping only faults that a case could
-show. Rows R1 to R20 come from the round before any design work, and rows S1
-to S6 from a second reading that came after the contract was first drafted.
+show. Rows R1 to R20 come from the round before any design work, rows S1
+to S6 from a second reading that came after the contract was first drafted,
+and rows E1 to E5 from the review of the spare cells and the metal-only ECO
+trial, read against the specification, the sign-off command's help and the
+project at release 1.3.
 Each row gives the failing case, its severity, the fix now in the design or
 the reason for none, and the test or run that covers it. Runs are those of
 the top-level testbench (``+test=NAME``), listed in the testbench guide.
@@ -148,3 +151,28 @@ the top-level testbench (``+test=NAME``), listed in the testbench guide.
      - moderate
      - The settings word is read when the step enters the window, and any settings parity error is fatal.
      - bench run fault
+   * - E1
+     - A tied spare flop that nothing reads could stop the equivalence jobs, if they refuse registers that nothing shows.
+     - serious
+     - The jobs run in mode replace with free registers and no reset check, and they pass with the spare flops, which they leave out of the comparison. eqcheck's spare setting was tried and cannot be set: it is refused without a reset check, and with one it rejects the spare clock gates' tied enables. The tools notes state what a pass then claims, and the item stays on the pending list.
+     - equivalence jobs of both revisions on the spare-cell base; run 044
+   * - E2
+     - The testbench expects a write to STATUS to be refused and ID to read 0x0CC5_0100, so the trial's bench, gate-level and mutant checks fail on the patched design, and a trial that kept the design's own file would be compared with the frozen RTL.
+     - serious
+     - One patch in eco/ changes the RTL, the reference model and the bench's expected values and adds a run of the clear, applied to a copy under build/. The trial's sign-off names its own design file.
+     - trial bench runs, among them rx_error_clear; the trial's sign-off run
+   * - E3
+     - Spare flops outside the chains break full scan, and a fix that used one would leave a working register that no chain reaches.
+     - serious
+     - The spare flops are stitched into the chains with their data inputs tied, behind a clock gate whose enable is tied low and whose test enable is scan_en.
+     - floorplan and scan check and scan shift check of both revisions on the spare-cell base; spare report
+   * - E4
+     - A revision field driven by tie cells would change the frozen RTL, and the unused tie of each pair would do nothing.
+     - serious
+     - No RTL change. The trial's patch sets the new ID value, and spare gates build it in the read logic.
+     - the trial's equivalence and rtl checks against its patched RTL
+   * - E5
+     - Full DRC coverage by draws taken in order cannot be promised, because the draw is weighted by signal wire and spares near the edges put changes in sparse windows.
+     - serious
+     - A fixed number of draws in order on each GDS, with the windows covered stated and the windows left listed in the pending list and the README.
+     - coverage tables of the base, 800 MHz and trial draws

@@ -474,19 +474,66 @@ clocks.
 
 The block has 16 chains, each between ``scan_in[n]`` and ``scan_out[n]``:
 
-======== ======= ==================================
-Chains   Clock   Flops in each (both revisions)
-======== ======= ==================================
-0 to 13  clk     762
-14       clk     763
-15       pclk    73
-======== ======= ==================================
+================================ ======= ==================================
+Chains                           Clock   Flops in each (both revisions)
+================================ ======= ==================================
+0, 1, 3, 5, 6, 8, 10, 11 and 13  clk     767
+2, 4, 7, 9, 12 and 14            clk     768
+15                               pclk    73
+================================ ======= ==================================
+
+The ``clk`` chains hold the 80 spare flops too (Spare cells and
+metal-only fixes below). They shift like every other stage. Their clock
+gate is closed whenever ``scan_en`` is 0, so in a capture cycle they keep the
+value that was shifted in.
 
 No chain crosses between the clocks. Each stage inverts, because each
 flop's QN drives the next flop's scan input, so the value at ``scan_out``
 depends on the parity of the chain's length. The shift order of each chain,
 with each stage's polarity, is delivered with the views as
 ``aulla_ccs.chains`` (Scan chain order above).
+
+Spare cells and metal-only fixes
+--------------------------------
+
+Both revisions hold 40 sets of spare cells, placed so that every register
+lies within 30 um of a full set (the block plan, Spare cells, gives the mix
+and the places). A functional fix after the base layers are made is
+therefore a change of metal and vias only, on the routed database of the
+revision that it fixes. Every spare cell and its tie have the prefix
+``spare_``, and set NN is ``spare_sNN_*``, so you can find them by name.
+
+A fix is made this way:
+
+#. Write the fix as a patch in ``eco/`` that changes the RTL, the reference
+   model and the testbench's expected values. make applies it to a copy
+   under ``build/``, so the frozen sources stay as they are, and the bench
+   must pass on the copy.
+#. Synthesize the patched copy, and find the registers whose next state
+   changed and their fan-in cones against the revision's netlist. Reuse the
+   nets of the netlist that already carry a function of the new cone, and
+   map only the new logic onto free spare gates within reach of the pins
+   that it joins.
+#. Write the connections as a generated change list with a header that
+   names the start's DEF and its MD5 sum. The list only disconnects and
+   connects pins. No cell is added, removed, resized or moved, and the fill
+   stays.
+#. Apply the list with a script on the routed database. It drops the wires
+   of the changed nets alone, routes them again, and keeps every other
+   wire, the clock's and the power grid's included.
+#. Sign it off with a configuration of its own that includes the same
+   limits, names the patched copy as its design and the new synthesized
+   netlist as ``files.synth``, and holds a ``[frozen]`` table against the
+   revision's routed DEF: ``base_layers``, ``clock_tree``, ``ports``,
+   ``pins``, ``pin_order`` and ``outline``, and the M8 and M9 grid layers
+   with V7 and V8.
+
+A gate that a fix uses leaves its tie net and gets its inputs and output
+from the fix. A spare flop keeps its chain. The fix connects D to its data,
+the set's clock gate enable to an enable or to the output of a spare
+inverter whose input stays tied (a constant 1), and QN to its loads, which
+read the complement. The clock net, the clock gate and the sink stay as
+they are, so the tree does not change.
 
 SRAM views
 ----------

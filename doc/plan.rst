@@ -469,6 +469,114 @@ check requires every site to lie within 30 um of a tap. The farthest site
 is 24.9 um from its tap (run 034). Halos and channels are sized so that
 the short rows beside and between macros hold taps too.
 
+Spare cells
+~~~~~~~~~~~
+
+The base holds spare cells, so that a functional fix after the base layers
+are made needs new metal only. Each set holds the gates that small fixes
+need, two scan flops and the clock gate that holds them, all in LVT so that
+a fix on a near-critical path keeps its speed:
+
+============= ======================== ===== =========================
+Kind          Cell                     Count Inputs tied low
+============= ======================== ===== =========================
+inverter      ``INVx1_ASAP7_75t_L``    2     A
+NAND          ``NAND2x1_ASAP7_75t_L``  2     A, B
+NAND          ``NAND3x1_ASAP7_75t_L``  1     A, B, C
+NOR           ``NOR2x1_ASAP7_75t_L``   2     A, B
+NOR           ``NOR3x1_ASAP7_75t_L``   1     A, B, C
+AOI           ``AOI21x1_ASAP7_75t_L``  1     A1, A2, B
+OAI           ``OAI21x1_ASAP7_75t_L``  1     A1, A2, B
+XOR           ``XOR2x1_ASAP7_75t_L``   1     A, B
+XNOR          ``XNOR2x1_ASAP7_75t_L``  1     A, B
+buffer        ``BUFx2_ASAP7_75t_L``    1     A
+buffer        ``BUFx4_ASAP7_75t_L``    1     A
+scan flop     ``SDFHx1_ASAP7_75t_L``   2     D (SE on ``scan_en``)
+clock gate    ``ICGx1_ASAP7_75t_L``    1     ENA (SE on ``scan_en``)
+tie           ``TIELOx1_ASAP7_75t_L``  1
+============= ======================== ===== =========================
+
+Every spare cell and tie is named ``spare_sNN_KIND_N``, and the tie net of
+set NN is ``spare_sNN_lo``. The gates and the tie are dont_touch, so repair
+leaves them alone. The flops and the clock gate stay free, because the tree
+builder stops on a dont_touch sink. The clock gate takes ``clk`` from the
+tree and clocks both flops of its set. Its enable is tied low, so the flops
+hold in functional mode, and its test enable is on ``scan_en``, so they shift
+with the chains. The scan stitch puts the spare flops on the ``clk`` chains
+by location like every other flop, which keeps full scan without an
+exception.
+
+The spare cells stage runs after global placement. It collects the
+registers, keeps every site clear of the macros' halos and of the read
+corridor between the staging row and the chunk tables, and then chooses
+sites greedily, each time the one that reaches the most registers not yet
+within 20 um of a set. The 18 registers over the chunk tables lie further
+than that from any free site, and are taken at 25 um. The 10 um between 20
+um and the 30 um reach that every register must keep covers the moves of
+legalization and repair. A set whose registers all lie within reach of other
+sets is dropped again, and sets are added where registers are densest until
+the spares make up 1.25% of the cells at global placement, because the
+tree, repair and ties add about 13% more before the final count.
+
+The spare report measures the final database (``make spare-report``, and
+``eco-spare-report`` on the 800 MHz revision). It fails on a set without
+its full mix, a spare in a keep-out, an untied gate input, a dont_touch
+flop, a gate off ``scan_en``, a share under 1% and a register more than 30
+um from the centre of a full set. At a reach of 10 um it fails as it should
+(``make spare-report-case``).
+
+======================================== =====================================
+Figure                                   Spare-cell base
+======================================== =====================================
+sets                                     40
+spare cells                              680, and 40 ties
+share of the standard cells              1.12% of 60,634
+area                                     100.3 um2, and 1.7 um2 of ties
+farthest register from a full set        22.2 um
+utilization at placement                 57.6% of the core (57.3% without)
+======================================== =====================================
+
+The sets stand at these places on the final base (centre of the set's
+cells, from the spare report):
+
+===== ======= ======= ===== ======= =======
+Set   x (um)  y (um)  Set   x (um)  y (um)
+===== ======= ======= ===== ======= =======
+s00     183.9     3.5 s20     154.0    48.4
+s01      91.5     8.4 s21     173.9    48.3
+s02      13.8    11.1 s22     198.9    48.3
+s03     121.4    13.5 s23       3.9    53.5
+s04     153.9    13.6 s24      36.4    61.0
+s05     206.4    13.5 s25       3.9    68.6
+s06      51.5    16.0 s26      74.1    73.4
+s07      84.0    16.0 s27     116.5    73.5
+s08     169.0    16.0 s28     166.4    73.5
+s09      61.5    18.4 s29     211.4    73.5
+s10     101.5    25.9 s30     216.4    73.5
+s11     196.4    31.1 s31      29.0    75.8
+s12      24.0    38.3 s32     116.4    83.5
+s13      68.9    38.4 s33      68.9    86.0
+s14     208.9    41.1 s34      26.4    98.6
+s15     111.5    43.5 s35      18.9   111.0
+s16      51.5    48.4 s36     116.4   115.8
+s17      86.5    48.4 s37     211.4   115.8
+s18      96.4    48.4 s38      21.4   133.4
+s19     128.9    48.4 s39      16.4   148.5
+===== ======= ======= ===== ======= =======
+
+Seven sets line the south face of the read corridor and five stand at the
+mouths of the pin channels above it, because the registers in the corridor
+can be reached only from there. Four more stand higher in the channels.
+
+A fix that uses a spare gate disconnects its inputs from the tie net and
+connects them and its output to the fix's nets. A fix that uses a spare flop
+connects D to its data, the clock gate's ENA to an enable or to the output
+of a spare inverter (whose input stays tied, so its output is 1), and its
+QN to the loads, which read the complement. SI and the chain's next stage
+stay as they are, so the chains keep their order, and the clock net, the
+clock gate and the sink do not change. The other flop of the set is then
+clocked too and loads 0.
+
 Pins
 ~~~~
 
@@ -647,8 +755,10 @@ synthesis                 netlist in LVT and RVT, cell count and area
 floorplan                 die from cell area, rows, macros, halos, pins, taps
 scan swap                 flops replaced by SDFH scan flops
 power grid                followpins, M5, M8 and M9 straps, per-macro straps
-global placement          first placement, the end of the flow in CI
-scan stitch               16 chains ordered by location
+global placement          first placement
+spare cells               40 spare sets, tied, the end of the flow in CI with
+                          the scan stitch
+scan stitch               16 chains ordered by location, spare flops included
 placement                 detailed placement and repair
 clock tree                trunk, tree, macro clock pins, hold repair
 routing                   global and detailed routing, extraction
