@@ -1,5 +1,5 @@
 044: spare cells in the base, and both revisions rebuilt on it
-=============================================================
+==============================================================
 
 What was run
 ------------
