@@ -536,6 +536,25 @@ farthest register from a full set        22.2 um
 utilization at placement                 57.6% of the core (57.3% without)
 ======================================== =====================================
 
+Against release 1.3 on the same flow (run 044), the spares cost the base
+this:
+
+========================================= ============== ===============
+Figure                                    Release 1.3    Spare-cell base
+========================================= ============== ===============
+Setup at 1.30 ns, sign-off                +56.2 ps       +53.3 ps
+Setup at 1.25 ns before the ECO, flow     -6.2 ps        -3.0 ps
+Hold buffers in the routed base           4,376          3,927
+Power in the workload run, sign-off       83.8 mW        84.2 mW
+Clock skew, own script                    35.7 ps        54.9 ps
+ECO change list                           58 instances   77 instances
+========================================= ============== ===============
+
+The setup figures move by 3 ps either way, the spread of a changed
+placement, and no spare lies on a reported setup path. The skew rose
+because two macro clock feeds landed 8 ps before and 24 ps after the flops'
+spread when the tree was built again, and it stays within 80 ps.
+
 The sets stand at these places on the final base (centre of the set's
 cells, from the spare report):
 
