@@ -27,24 +27,36 @@ power grid and clock tree:
    * - base
      - 1.30 ns
      - 770 MHz
-     - routed, with GDS, signed off (run 041)
+     - routed, with spare cells and GDS, every target met, not signed off
+       (run 044, see below)
    * - 800 MHz
      - 1.25 ns
      - 800 MHz
      - the base's layout with the ECO round's change list applied, with
-       GDS, signed off (run 041)
+       GDS, every target met, not signed off (run 044)
+
+Both revisions meet every target of the specification. Sign-off fails on
+each in two checks that cannot judge the spare flops, its equivalence and
+its constrained check, and the project's own checks stand in for them
+(*Aulla-CCS README*, Status). Until the sign-off command can judge them,
+neither revision is signed off.
 
 Take the base views into the top level first. The 800 MHz views replace
 them once the fabric's own closure at 800 MHz is approved. The ECO round
 applies a committed list of cell changes to the base and runs no repair at
 build time, so the 800 MHz views change only when the list or the base
-does. The list swaps 25 cells in Vt, resizes 7 buffers and adds 26 hold
-buffers, and the round routes the 61 nets that they touch again and places
-fill cells again beside them (runs 037 and 041). The two revisions
-therefore have the same abstract, pin order, chain order, outline, macros,
-power grid and clock tree, and differ in their GDS, netlists, timing models,
-parasitics, SDC files and the wires of those 61 nets. The functional constraints are written for each period, so swap all of
-these together.
+does. The list swaps 38 cells in Vt, resizes 20 cells and adds 19 hold
+buffers, and the round routes the nets that they touch again and places
+fill cells again beside them (68 nets by the frozen check, run 044). The
+two revisions therefore have the same abstract, pin order, chain order,
+outline, macros, spare cells, power grid and clock tree, and differ in
+their GDS, netlists, timing models, parasitics, SDC files and the wires of
+those nets. The functional constraints are written for each period, so
+swap all of these together.
+
+The functional ECO trial of *Aulla-CCS README*, Functional ECO trial, is
+not a revision. It shows on the 800 MHz layout how a metal-only fix is made
+(Spare cells and metal-only fixes below), and its views are not delivered.
 
 Hand-off views
 --------------
