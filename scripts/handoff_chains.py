@@ -97,9 +97,9 @@ def read_netlist(path):
             for pin in ("Q", "QN"):
                 if pin in pins:
                     drivers[pins[pin]] = ("flop", name, pin)
-        elif re.match(r"(BUF|HB)", cell) and "Y" in pins:
+        elif re.match(r"(CK)?(BUF|HB)", cell) and "Y" in pins:
             drivers[pins["Y"]] = ("buffer", name, pins.get("A"))
-        elif cell.startswith("INV") and "Y" in pins:
+        elif re.match(r"(CK)?INV", cell) and "Y" in pins:
             drivers[pins["Y"]] = ("inverter", name, pins.get("A"))
         elif cell.startswith("ICG") and "GCLK" in pins:
             drivers[pins["GCLK"]] = ("buffer", name, pins.get("CLK"))
