@@ -15,7 +15,7 @@ set spef [file join [file dirname $::env(SPARE_DB)] spare_timing.spef]
 write_spef $spef
 read_spef $spef
 
-# Find the scan inputs and scan outputs that a spare flop drives, through repair's buffers
+# Find the scan inputs and scan outputs that a spare flop drives, through repair's buffers and inverters
 proc chain_loads {net} {
     set loads {}
     foreach bterm [$net getBTerms] {
@@ -26,7 +26,7 @@ proc chain_loads {net} {
             continue
         }
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(CK)?(BUF|HB|INV)} [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend loads {*}[chain_loads [$output getNet]]
