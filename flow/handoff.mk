@@ -42,7 +42,8 @@ liberty_pins = grep -oE '^ *pin\("[^"]+"\)' $(1) | sed -E 's/^ *pin\("(.*)"\)$$/
 # Write the views of one revision: folder, database, netlist, GDS, core period in ps, DEF, revision
 # The models are written from the block's functional SDC with its period set, less set_driving_cell, because the
 # model would count the driving cell into every arc. Each session then adds the driving cells back and measures its
-# corner's clock arrivals, which the delivered SDC files of that corner carry as numbers.
+# corner's clock arrivals, which the delivered SDC files of that corner carry as numbers. A second session of each
+# corner measures the arrivals of shift mode for the shift files.
 define write_views
 	@echo "handoff: writing the views of $(2) into $(1)"
 	@mkdir -p $(1)/run
@@ -59,14 +60,22 @@ define write_views
 	        $(PNR) -exit flow/handoff.tcl > $(1)/run/$$corner.log 2>&1 \
 	        || { tail -20 $(1)/run/$$corner.log; echo "handoff: $$corner session failed, see $(1)/run/$$corner.log"; exit 1; }; \
 	    grep -E '^Handoff: ' $(1)/run/$$corner.log; \
-	    echo "handoff: $$corner session done in $$((SECONDS - start)) s"; \
+	    PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_DIR=$(FLOW_DIR) THREADS=$(HANDOFF_THREADS) HANDOFF_CORNER=$$corner \
+	        HANDOFF_MODE=shift HANDOFF_DB=$(2) HANDOFF_SDC=$(FLOW_SHIFT_SDC) HANDOFF_OUT=$(1) \
+	        $(PNR) -exit flow/handoff.tcl > $(1)/run/shift_$$corner.log 2>&1 \
+	        || { tail -20 $(1)/run/shift_$$corner.log; echo "handoff: $$corner shift session failed"; exit 1; }; \
+	    grep -E '^Handoff: ' $(1)/run/shift_$$corner.log; \
+	    echo "handoff: $$corner sessions done in $$((SECONDS - start)) s"; \
 	done
 	@digest=$$(md5sum < $(6) | cut -c1-32); for corner in $(HANDOFF_CORNERS); do \
 	    echo "measured in functional mode by the $${corner^^} session of make handoff ($(1)/run/$$corner.log) on $(2)," \
 	        "DEF md5 $$digest, with the parasitics of aulla_ccs_$$corner.spef" >> $(1)/run/clock_arrival_$$corner.txt; \
+	    echo "measured in shift mode by the $${corner^^} shift session of make handoff ($(1)/run/shift_$$corner.log)" \
+	        "on $(2), DEF md5 $$digest, with the parasitics of aulla_ccs_$$corner.spef" \
+	        >> $(1)/run/clock_arrival_shift_$$corner.txt; \
 	    tclsh scripts/write_handoff_sdc.tcl $(FLOW_SDC) $(3) $(1)/run/clock_arrival_$$corner.txt "$(7)" $$corner $(5) \
 	        $(1)/aulla_ccs_func_$$corner.sdc || exit 1; \
-	    tclsh scripts/write_handoff_sdc.tcl $(FLOW_SHIFT_SDC) $(3) $(1)/run/clock_arrival_$$corner.txt "$(7)" $$corner $(5) \
+	    tclsh scripts/write_handoff_sdc.tcl $(FLOW_SHIFT_SDC) $(3) $(1)/run/clock_arrival_shift_$$corner.txt "$(7)" $$corner $(5) \
 	        $(1)/aulla_ccs_shift_$$corner.sdc || exit 1; \
 	done
 	python3 scripts/handoff_chains.py write $(FLOW_DIR)/aulla_ccs.chains $(1)/aulla_ccs.chains

@@ -17,8 +17,30 @@ read_db $::env(HANDOFF_DB)
 source $platform_dir/setRC.tcl
 puts "Handoff: $corner views of $::env(HANDOFF_DB)"
 
-# Extract the routed wires. The kit has one set of rules, so both corners get the same parasitics.
+# Measure the clock arrivals of shift mode alone, on the corner's parasitics from its functional session. Shift mode
+# clocks the spare flops too, so its mean arrival and reference register differ from the functional ones.
 set out_dir $::env(HANDOFF_OUT)
+if {[info exists ::env(HANDOFF_MODE)] && $::env(HANDOFF_MODE) eq "shift"} {
+    read_spef $out_dir/aulla_ccs_$corner.spef
+    set ::clock_tree_built 1
+    read_sdc $::env(HANDOFF_SDC)
+    set arrival_file [open $out_dir/run/clock_arrival_shift_$corner.txt w]
+    foreach clock {clk pclk} {
+        set pin [lindex [at_mean_arrival $clock] 3]
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {$early eq "" || $late eq ""} {
+            error "Handoff: no arrival of $clock at [get_full_name $pin]"
+        }
+        puts $arrival_file [format "clock %s early %.3f ps late %.3f ps at %s" $clock $early $late [get_full_name $pin]]
+        puts [format "Handoff: %s shift %s arrival %.1f ps early, %.1f ps late at %s" $corner $clock $early $late \
+            [get_full_name $pin]]
+    }
+    close $arrival_file
+    exit
+}
+
+# Extract the routed wires. The kit has one set of rules, so both corners get the same parasitics.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/aulla_ccs_$corner.spef
 read_spef $out_dir/aulla_ccs_$corner.spef
