@@ -17,6 +17,7 @@ include flow/flow.mk
 include flow/pictures.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco/trial.mk
 include scripts/drc.mk
 
 .PHONY: lint bench synth equiv-synth equiv-place equiv-final
