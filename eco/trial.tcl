@@ -110,6 +110,29 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_global_routing_layer_adjustment M6 $route_m6_adjustment
 
+# Lift dont_touch from the spare cells and tie nets that the list uses, for the edit only. Spare gates are
+# dont_touch so that repair leaves them alone, and the database refuses to reconnect them otherwise.
+set lifted {}
+foreach item $commands {
+    lassign $item number line
+    if {[lindex $line 0] eq "make_net"} {
+        continue
+    }
+    set net [$block findNet [string map {\\[ [ \\] ]} [lindex $line 1]]]
+    set inst [$block findInst [lindex [pin_parts [lindex $line 2]] 0]]
+    foreach object [list $net $inst] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} {
+            if {![string match $spare_prefix* [$object getName]]} {
+                puts "Trial: stop, line $number touches [$object getName], which is dont_touch and no spare"
+                exit 1
+            }
+            $object setDoNotTouch 0
+            lappend lifted $object
+        }
+    }
+}
+puts "Trial: dont_touch lifted from [llength [lsort -unique $lifted]] spare cells and tie nets"
+
 # Apply the list within an incremental global route, and collect the nets whose pins change
 set changed_nets [dict create]
 global_route -start_incremental
@@ -124,6 +147,9 @@ foreach item $commands {
     }
 }
 global_route -end_incremental
+foreach object [lsort -unique $lifted] {
+    $object setDoNotTouch 1
+}
 
 # Check that every cell kept its master and place
 set moved 0

@@ -6,6 +6,7 @@ import glob
 import hashlib
 import math
 import os
+import re
 import sys
 import time
 
@@ -32,6 +33,8 @@ KINDS = {
     "oai21": (("A1", "A2", "B"), "Y", lambda a, b, c: not ((a or b) and c)),
     "xor2": (("A", "B"), "Y", lambda a, b: a != b),
     "xnor2": (("A", "B"), "Y", lambda a, b: a == b),
+    "buf2": (("A",), "Y", lambda a: a),
+    "buf4": (("A",), "Y", lambda a: a),
 }
 SMT = {
     "inv": "(not {0})",
@@ -43,6 +46,19 @@ SMT = {
     "oai21": "(not (and (or {0} {1}) {2}))",
     "xor2": "(xor {0} {1})",
     "xnor2": "(not (xor {0} {1}))",
+    "buf2": "{0}",
+    "buf4": "{0}",
+}
+
+
+# Spare kinds that can stand for a gate: each input pin of the spare takes the gate's input of that position, or
+# stays on the tie net (None), which holds it low
+STANDS_FOR = {
+    "inv": [("inv", [0]), ("nand2", [0, 0]), ("nor2", [0, 0]), ("xnor2", [0, None]), ("nand3", [0, 0, 0]),
+            ("nor3", [0, 0, 0])],
+    "nand2": [("nand2", [0, 1]), ("nand3", [0, 1, 1]), ("aoi21", [0, 1, None]), ("oai21", [0, None, 1])],
+    "nor2": [("nor2", [0, 1]), ("nor3", [0, 1, 1])],
+    "buf": [("buf2", [0]), ("buf4", [0])],
 }
 
 
@@ -198,7 +214,7 @@ def read_places(path):
     settings = {}
     with open(path) as channel:
         for line in channel:
-            fields = line.rstrip("\n").split("\t")
+            fields = line.rstrip("\n").replace("\\[", "[").replace("\\]", "]").split("\t")
             if fields[0] == "cell":
                 places[fields[1]] = (float(fields[3]), float(fields[4]))
                 masters[fields[1]] = fields[2]
@@ -340,109 +356,215 @@ def main():
                 pins[pin] = leaf(fanin) if fanin in matched else ("ref", fanin)
         return to_tuple(cell.outputs[source[2]], pins)
 
-    # Choose for each register the cheapest form: the new cone as it is, or the start's data net joined with one
-    # net of the new cone or a gate over two of them. Random patterns seldom reach the changed cases, so each
-    # candidate is first simulated on patterns that the solver finds where the start and the new data differ.
+    # Write each register's new data as the start's data net joined with a product of start nets. Where the new
+    # data only adds ones to the old, it is old OR product, and where it only removes ones, old AND NOT product. The
+    # product must hold wherever the two differ, and must not hold where the result would then be wrong, which the
+    # solver proves. It starts from every start net of the new cone that holds wherever they differ, and drops nets
+    # one at a time while the proof still holds, so it ends irredundant. Random patterns seldom reach the changed
+    # cases, so the candidates are first filtered on patterns that the solver finds where the data differs.
+    prover.send("(set-option :timeout 5000)")
+
+    def implies(first, second):
+        return prover.equal(f"(and {first} (not {second}))", "false") is True
+
+    start_cuts = {}
+    for net, source in start_model.driver.items():
+        if source[0] in ("reg", "cut") and net not in clock_like:
+            start_cuts.setdefault(source[1], net)
+
+    # Where no product of start nets separates the cases, because the old data mixes the register's own state
+    # with terms that no single net carries, the state is cut where the old data reads it instead: each pin of the
+    # old cone that reads the state, directly or through buffers and inverters, reads state AND NOT product. The
+    # solver proves the old cone with those pins rewired equal to the new data.
+    def feedback_form(name, start_net, target, literals, product):
+        variable = f"register {name}"
+        cone = start_model.cone([start_net])
+        in_cone = set(cone)
+        polarity = {net: source[2] for net, source in start_model.driver.items()
+                    if source[0] == "reg" and source[1] == variable}
+        changed = True
+        while changed:
+            changed = False
+            for net in cone:
+                source = start_model.driver.get(net)
+                if net in polarity or not source or source[0] != "gate":
+                    continue
+                master = start.instances[source[1]].master
+                fanin = [start_model.resolve(item) for item in start_model.fanin(net)]
+                if len(fanin) == 1 and fanin[0] in polarity and re.match(r"(CK)?(BUF|INV|HB)", master):
+                    polarity[net] = polarity[fanin[0]] ^ bool(re.match(r"(CK)?INV", master))
+                    changed = True
+        pins = []
+        for net in cone:
+            source = start_model.driver.get(net)
+            if not source or source[0] != "gate" or net in polarity:
+                continue
+            instance = start.instances[source[1]]
+            for pin, bits in instance.pins.items():
+                if bits and pin in cells[instance.master].inputs and start_model.resolve(bits[0]) in polarity:
+                    pins.append((instance.name, pin, start_model.resolve(bits[0])))
+        if not pins:
+            return None
+        read = sorted({net for _, _, net in pins})
+        copy = Model.__new__(Model)
+        copy.__dict__.update(start_model.__dict__)
+        copy.driver = dict(start_model.driver)
+        for net in read:
+            copy.driver[net] = ("cut", f"substitute {name} {net}")
+        substituted = prover.term(copy, f"s{len(rewires)}", start_net)
+
+        def proves(items):
+            definitions = []
+            for net in read:
+                term = prover.term(start_model, "o", net)
+                value = f"(and {term} (not {product(items)}))" if not polarity[net] else f"(or {term} {product(items)})"
+                definitions.append(f"(assert (= {prover.cut(f'substitute {name} {net}')} {value}))")
+            prover.send("(push 1)" + "".join(definitions))
+            result = prover.equal(target, substituted)
+            prover.send("(pop 1)")
+            return result is True
+
+        if not proves(literals):
+            return None
+        kept = list(literals)
+        for item in sorted(literals, key=lambda item: -item[3]):
+            trial = [other for other in kept if other is not item]
+            if trial and proves(trial):
+                kept = trial
+        say(f"{name}: state cut at {len(pins)} pins, product of {len(kept)} start nets proved: "
+            + ", ".join(("not " if inverted else "") + str(node) for node, inverted, _, _ in kept))
+        nodes = tuple(("not", node) if inverted else node for node, inverted, _, _ in kept)
+        term = nodes[0] if len(nodes) == 1 else ("and", nodes)
+        result = []
+        for instance, pin, net in pins:
+            if polarity[net]:
+                form = mapper.flatten(("or", (("old", net), term)))
+            else:
+                form = mapper.flatten(("and", (("old", net), ("not", term))))
+            result.append((instance, pin, net, form, (name, target, substituted, read, polarity)))
+        return result
+
     mapper = Mapper(lambda net: mapper.flatten(expand(net)))
     chosen = {}
+    rewires = []
     for name, (start_net, new_net) in sorted(roots.items()):
         target = prover.term(new_model, "n", new_net)
         old = prover.term(start_model, "o", start_net)
-        cone_nets = [net for net in new_model.cone([new_net]) if not net.startswith("1'b")]
-        focus = Simulator(256, args.seed)
-        support = {source[1] for model, net in ((start_model, start_net), (new_model, new_net))
-                   for source in (model.driver.get(item) for item in model.cone([net]))
-                   if source and source[0] in ("cut", "reg")}
-        found = prover.models(f"(xor {old} {target})", 64, focus.random, support)
-        focus.patterns = dict(found[1])
-        found = found[0]
-        focus_new = focus.run(new_model, [new_net])
-        focus_start = focus.run(start_model, [start_net])
-        fmask = focus.mask
-        goal = focus_new[new_net]
-        base = focus_start[start_net]
-        literals = []
-        for net in cone_nets:
-            divisor = leaf(net) if net in matched else ("ref", net)
-            literals.append((focus_new[net], divisor, net, False))
-            literals.append((focus_new[net] ^ fmask, ("not", divisor), net, True))
-        candidates = [(mapper.flatten(leaf(new_net) if new_net in matched else ("ref", new_net)), None, 0)]
-        seen = set()
-        for join, combine in (("and", lambda a, b: a & b), ("or", lambda a, b: a | b)):
-            for value, divisor, net, inverted in literals:
-                if combine(base, value) == goal and (join, value) not in seen:
-                    seen.add((join, value))
-                    candidates.append(((join, (("old", start_net), divisor)), (join, [(net, inverted)]),
-                                       0 if net in matched else 2))
-            plain = [item for item in literals if item[2] in matched]
-            for first in range(len(plain)):
-                for second in range(first + 1, len(plain)):
-                    for inner, operation in (("and", lambda a, b: a & b), ("or", lambda a, b: a | b)):
-                        value = operation(plain[first][0], plain[second][0])
-                        if combine(base, value) == goal and (join, value) not in seen:
-                            seen.add((join, value))
-                            divisor = (inner, (plain[first][1], plain[second][1]))
-                            candidates.append(((join, (("old", start_net), divisor)),
-                                               (join, [plain[first][2:], plain[second][2:]], inner), 1))
-        # An AND of start nets that holds wherever the data differs, kept as small as simulation allows
-        differ = base ^ goal
-        covering = [item for item in literals if item[2] in matched and item[0] & differ == differ]
-        for join, combine, negate in (("and", lambda a, b: a & b, True), ("or", lambda a, b: a | b, False)):
-            kept = list(covering)
-            def passes(items):
-                value = fmask
-                for item in items:
-                    value &= item[0]
-                return combine(base, value ^ fmask if negate else value) == goal
-            if not kept or not passes(kept):
-                continue
-            for item in sorted(covering, key=lambda item: bin(item[0]).count("1")):
-                trial = [other for other in kept if other is not item]
-                if trial and passes(trial):
-                    kept = trial
-            product = ("and", tuple(item[1] for item in kept)) if len(kept) > 1 else kept[0][1]
-            divisor = ("not", product) if negate else product
-            candidates.append(((join, (("old", start_net), divisor)),
-                               (join, [item[2:] for item in kept], "product", negate), -1))
-        candidates.sort(key=lambda item: item[2])
-        say(f"{name}: {len(candidates)} forms pass simulation on {len(found)} patterns of a difference")
-        identity = candidates.pop(next(i for i, item in enumerate(candidates) if item[1] is None))[0]
-        proved = [(mapper.cost(identity, True), 0, identity, None)]
-        for index, (form, recipe, _) in enumerate(candidates, 1):
-            terms = []
-            for net, inverted in recipe[1]:
-                term = prover.term(new_model, "n", net)
-                terms.append(f"(not {term})" if inverted else term)
-            if len(recipe) == 4:
-                divisor = terms[0] if len(terms) == 1 else f"(and {' '.join(terms)})"
-                divisor = f"(not {divisor})" if recipe[3] else divisor
-            else:
-                divisor = terms[0] if len(terms) == 1 else f"({recipe[2]} {terms[0]} {terms[1]})"
-            if prover.equal(target, f"({recipe[0]} {old} {divisor})"):
-                proved.append((mapper.cost(mapper.flatten(form), True), index, form, recipe))
-            if len(proved) > 8 or index > 200:
-                break
-        cost, _, form, recipe = min(proved, key=lambda item: item[:2])
-        chosen[name] = (mapper.flatten(form), start_net, new_net)
-        text = "the new cone" if recipe is None else f"the start's data net and {len(recipe[1])} nets of the new cone"
-        say(f"{name}: {cost} gates as {text}, best of {len(proved)} proved forms")
+        identity = mapper.flatten(leaf(new_net) if new_net in matched else ("ref", new_net))
+        if implies(old, target):
+            join, differ_term, allowed = "or", f"(and {target} (not {old}))", target
+        elif implies(target, old):
+            join, differ_term, allowed = "and", f"(and {old} (not {target}))", f"(not {target})"
+        else:
+            join = None
+        form = identity
+        if join:
+            focus = Simulator(256, args.seed)
+            support = {source[1] for model, net in ((start_model, start_net), (new_model, new_net))
+                       for source in (model.driver.get(item) for item in model.cone([net]))
+                       if source and source[0] in ("cut", "reg")}
+            found, patterns = prover.models(differ_term, 64, focus.random, support)
+            focus.patterns = dict(patterns)
+            cone_nets = [net for net in new_model.cone([new_net]) if net in matched]
+            old_nets = [net for net in start_model.cone([start_net]) if net != start_net and not net.startswith("1'b")]
+            # Registers and ports that the new cone reads are start nets too, found by their shared cut names
+            for net in new_model.cone([new_net]):
+                source = new_model.driver.get(net)
+                if net not in matched and source and source[0] in ("reg", "cut") and source[1] in start_cuts:
+                    old_nets.append(start_cuts[source[1]])
+            focus_new = focus.run(new_model, cone_nets + [new_net])
+            focus_start = focus.run(start_model, old_nets + [start_net])
+            differ = focus_new[new_net] ^ focus_start[start_net]
+            pool = [(net, ("new", net), focus_new[net]) for net in cone_nets]
+            pool += [(net, ("start", net), focus_start[net]) for net in old_nets]
+            literals = []
+            seen = set()
+            for net, (side, source), value in pool:
+                for inverted in (False, True):
+                    flipped = value ^ (focus.mask if inverted else 0)
+                    if flipped & differ != differ:
+                        continue
+                    leaf_node = leaf(net) if side == "new" else ("old", net)
+                    key = (leaf_node, inverted)
+                    if key in seen:
+                        continue
+                    seen.add(key)
+                    term = prover.term(new_model, "n", net) if side == "new" else prover.term(start_model, "o", net)
+                    term = f"(not {term})" if inverted else term
+                    if implies(differ_term, term):
+                        literals.append((leaf_node, inverted, term, bin(flipped).count("1")))
+            say(f"{name}: new data is old {join.upper()} a product, {len(literals)} start nets hold wherever "
+                f"they differ, on {len(found)} patterns of a difference")
 
-    outputs = {name: mapper.build(form, True) for name, (form, _, _) in chosen.items()}
+            def product(items):
+                return "true" if not items else f"(and {' '.join(item[2] for item in items)})"
+
+            whole = prover.equal(f"(and {product(literals)} (not {allowed}))", "false") if literals else False
+            if whole is not True:
+                say(f"{name}: the product of all {len(literals)} nets is "
+                    f"{'not proved' if whole is None else 'too wide'}")
+            if whole is True:
+                kept = list(literals)
+                for item in sorted(literals, key=lambda item: -item[3]):
+                    trial = [other for other in kept if other is not item]
+                    if trial and implies(product(trial), allowed):
+                        kept = trial
+                nodes = tuple(("not", node) if inverted else node for node, inverted, _, _ in kept)
+                term = nodes[0] if len(nodes) == 1 else ("and", nodes)
+                divisor = term if join == "or" else ("not", term)
+                candidate = mapper.flatten((join, (("old", start_net), divisor)))
+                built = f"({join} {old} {product(kept) if join == 'or' else '(not ' + product(kept) + ')'})"
+                if prover.equal(target, built) is True:
+                    form = candidate
+                    say(f"{name}: product of {len(kept)} start nets proved: "
+                        + ", ".join(("not " if inverted else "") + str(node) for node, inverted, _, _ in kept))
+        if form is identity and join == "and" and literals:
+            substituted = feedback_form(name, start_net, target, literals, product)
+            if substituted:
+                rewires.extend(substituted)
+                say(f"{name}: {sum(mapper.cost(item[3], True) for item in substituted)} gates or fewer, the register's "
+                    f"own state in the old data ANDed with NOT a product at {len(substituted)} pins")
+                continue
+        chosen[name] = (form, start_net, new_net)
+        rewires.append((name, "D", start_net, form, None))
+        say(f"{name}: {mapper.cost(form, True)} gates, {'the new cone' if form is identity else 'old data and a product'}")
+
+    outputs = [(instance, pin, old_net, mapper.build(form, True), check)
+               for instance, pin, old_net, form, check in rewires]
     gates = mapper.gates
     say(f"{len(gates)} gates in all: " + ", ".join(
         f"{sum(1 for kind, _ in gates if kind == each)} {each}" for each in KINDS if any(k == each for k, _ in gates)))
 
-    # Prove each register's new data input built from the gates equal to the new netlist's
+    # Prove each register's new data input, built from the gates, equal to the new netlist's
     terms = []
     for kind, inputs in gates:
         names = [prover.term(start_model, "o", signal[1]) if signal[0] == "net" else terms[signal[1]]
                  for signal in inputs]
         terms.append(SMT[kind].format(*names))
-    for name, signal in outputs.items():
-        built = prover.term(start_model, "o", signal[1]) if signal[0] == "net" else terms[signal[1]]
-        if prover.equal(built, prover.term(new_model, "n", roots[name][1])) is not True:
-            stop(f"the gates built for {name} are not proved equal to the new netlist's data input")
-    say(f"the gates of all {len(outputs)} registers proved equal to the new netlist")
+
+    def signal_term(signal):
+        return prover.term(start_model, "o", signal[1]) if signal[0] == "net" else terms[signal[1]]
+
+    proved = set()
+    for instance, pin, old_net, signal, check in outputs:
+        if check is None:
+            if prover.equal(signal_term(signal), prover.term(new_model, "n", roots[instance][1])) is not True:
+                stop(f"the gates built for {instance} are not proved equal to the new netlist's data input")
+            proved.add(instance)
+            continue
+        name, target, substituted, read, polarity = check
+        if name in proved:
+            continue
+        built = {net: signal_term(other[3]) for other in outputs if other[4] and other[4][0] == name
+                 for net in [other[2]]}
+        definitions = "".join(f"(assert (= {prover.cut(f'substitute {name} {net}')} {built[net]}))" for net in read)
+        prover.send("(push 1)" + definitions)
+        result = prover.equal(target, substituted)
+        prover.send("(pop 1)")
+        if result is not True:
+            stop(f"the rewired old cone of {name} is not proved equal to the new netlist's data input")
+        proved.add(name)
+    say(f"the gates of all {len(proved)} registers proved equal to the new netlist")
     prover.close()
 
     # Pins of each start net, for the reach
@@ -475,17 +597,20 @@ def main():
 
     # Place the gates from the registers back to the start's nets
     loads = {index: [] for index in range(len(gates))}
-    for name, signal in outputs.items():
+    for instance, _, _, signal, _ in outputs:
         if signal[0] == "gate":
-            loads[signal[1]].append(("cell", name))
+            loads[signal[1]].append(("cell", instance))
     for index, (kind, inputs) in enumerate(gates):
         for signal in inputs:
             if signal[0] == "gate":
                 loads[signal[1]].append(("gate", index))
     assigned = {}
-    for index in reversed(range(len(gates))):
+    hops = {}
+    order = list(reversed(range(len(gates))))
+    while order:
+        index = order.pop(0)
         kind, inputs = gates[index]
-        anchors = [places[item] if where == "cell" else places[assigned[item]] for where, item in loads[index]]
+        anchors = [places[item] if where == "cell" else places[assigned[item][0]] for where, item in loads[index]]
         nets = [signal[1] for signal in inputs if signal[0] == "net"]
         for net in nets:
             if not net_places.get(net):
@@ -495,23 +620,74 @@ def main():
         centre = (sum(p[0] for p in centre_points) / len(centre_points),
                   sum(p[1] for p in centre_points) / len(centre_points))
 
+        # A gate fed by gates alone goes toward the start nets behind them, within reach of its loads
+        if not nets:
+            leaves = []
+            stack = [signal for signal in inputs]
+            while stack:
+                signal = stack.pop()
+                if signal[0] == "net":
+                    leaves.append(min(net_places[signal[1]], key=lambda p: distance(p, centre)))
+                else:
+                    stack.extend(gates[signal[1]][1])
+            if leaves:
+                centre = (sum(p[0] for p in leaves) / len(leaves), sum(p[1] for p in leaves) / len(leaves))
+
         def spread(spare):
             place = places[spare]
             return max([distance(place, anchor) for anchor in anchors]
                        + [min(distance(place, p) for p in net_places[net]) for net in nets])
 
-        candidates = [spare for spare in free.get(kind, []) if spare not in assigned.values()]
-        candidates.sort(key=lambda spare: (distance(set_centres[spare[len(prefix):].split("_")[0]], centre), spare))
+        used = {spare for spare, _ in assigned.values()}
+        candidates = []
+        for rank, (spare_kind, pin_map) in enumerate(STANDS_FOR.get(kind, [(kind, list(range(len(inputs))))])):
+            for spare in free.get(spare_kind, []):
+                if spare not in used:
+                    candidates.append((distance(places[spare], centre), rank,
+                                       spare, spare_kind, pin_map))
+        candidates.sort()
         if not candidates:
             stop(f"gate {index} needs a {kind} spare, and no free one is left")
-        fitting = [spare for spare in candidates if spread(spare) <= reach]
+        fitting = [item for item in candidates if spread(item[2]) <= reach]
+
+        # Where the gate's inputs lie beyond reach of its loads, a spare buffer within reach of the loads drives
+        # them, and the gate is placed again against the buffer
+        if not fitting and kind != "buf" and anchors and nets:
+            used = {spare for spare, _ in assigned.values()}
+            buffers = [spare for spare_kind, _ in STANDS_FOR["buf"] for spare in free.get(spare_kind, [])
+                       if spare not in used and max(distance(places[spare], anchor) for anchor in anchors) <= reach]
+            def behind(buffer):
+                return min(max([distance(places[buffer], places[item[2]])]
+                               + [min(distance(places[item[2]], p) for p in net_places[net]) for net in nets])
+                           for item in candidates)
+
+            if buffers and hops.get(index, 0) < 3:
+                hops[index] = hops.get(index, 0) + 1
+                buffer = min(buffers, key=behind)
+                gates.append(("buf", [("gate", index)]))
+                added = len(gates) - 1
+                for position, item in enumerate(outputs):
+                    if item[3] == ("gate", index):
+                        outputs[position] = item[:3] + (("gate", added),) + item[4:]
+                for other, (other_kind, other_inputs) in enumerate(gates[:-1]):
+                    gates[other] = (other_kind, [("gate", added) if signal == ("gate", index) else signal
+                                                 for signal in other_inputs])
+                loads[added] = loads[index]
+                loads[index] = [("gate", added)]
+                assigned[added] = (buffer, [0])
+                report.append(f"gate\t{added}\tbuf\t{buffer}\t"
+                              f"{max(distance(places[buffer], anchor) for anchor in anchors):.1f}")
+                say(f"gate {index}: its inputs lie beyond reach of its loads, so {buffer} drives them")
+                order.insert(0, index)
+                continue
         if not fitting:
-            nearest = min(candidates, key=spread)
+            nearest = min(candidates, key=lambda item: spread(item[2]))[2]
             stop(f"gate {index} needs a {kind} spare within {reach:g} um of the pins it joins "
                  f"({', '.join(nets + [item for _, item in loads[index] if isinstance(item, str)])}), "
                  f"and the nearest free one, {nearest}, is {spread(nearest):.1f} um from the farthest")
-        assigned[index] = fitting[0]
-        report.append(f"gate\t{index}\t{kind}\t{fitting[0]}\t{spread(fitting[0]):.1f}")
+        _, _, spare, spare_kind, pin_map = fitting[0]
+        assigned[index] = (spare, pin_map)
+        report.append(f"gate\t{index}\t{kind}\t{spare}\t{spread(spare):.1f}")
 
     # Write the connection changes
     lines = []
@@ -519,23 +695,26 @@ def main():
     for index in range(len(gates)):
         net_names[index] = f"trial_net_{index + 1}"
     for index, (kind, inputs) in enumerate(gates):
-        spare = assigned[index]
+        spare, pin_map = assigned[index]
         pins = {pin: net for pin, direction, net in spare_pins[spare]}
-        input_pins, output_pin, _ = KINDS[kind]
+        input_pins, output_pin, _ = KINDS[spare[len(prefix):].split("_")[1]]
         lines.append(f"# {kind} gate {index + 1} on {spare}")
         lines.append(f"make_net {net_names[index]}")
-        for pin, signal in zip(input_pins, inputs):
+        for pin, position in zip(input_pins, pin_map):
+            if position is None:
+                continue
+            signal = inputs[position]
             net = signal[1] if signal[0] == "net" else net_names[signal[1]]
             if pins.get(pin, "-") != "-":
                 lines.append(f"disconnect_pin {tcl_name(pins[pin])} {tcl_name(spare + '/' + pin)}")
             lines.append(f"connect_pin {tcl_name(net)} {tcl_name(spare + '/' + pin)}")
         lines.append(f"connect_pin {net_names[index]} {tcl_name(spare + '/' + output_pin)}")
-    for name, signal in sorted(outputs.items()):
-        start_net = roots[name][0]
+    for instance, pin, old_net, signal, check in sorted(outputs, key=lambda item: item[:2]):
         net = signal[1] if signal[0] == "net" else net_names[signal[1]]
-        lines.append(f"# data input of {name}")
-        lines.append(f"disconnect_pin {tcl_name(start_net)} {tcl_name(name + '/D')}")
-        lines.append(f"connect_pin {tcl_name(net)} {tcl_name(name + '/D')}")
+        what = f"data input of {instance}" if check is None else f"state of {check[0]} read by {instance}/{pin}"
+        lines.append(f"# {what}")
+        lines.append(f"disconnect_pin {tcl_name(old_net)} {tcl_name(instance + '/' + pin)}")
+        lines.append(f"connect_pin {tcl_name(net)} {tcl_name(instance + '/' + pin)}")
 
     with open(args.start_def, "rb") as channel:
         base_md5 = hashlib.md5(channel.read()).hexdigest()
@@ -549,7 +728,8 @@ def main():
         channel.write("\n".join(report) + "\n")
     kinds_used = ", ".join(f"{sum(1 for kind, _ in gates if kind == each)} {each}"
                            for each in KINDS if any(k == each for k, _ in gates))
-    say(f"{len(gates)} spare gates ({kinds_used}) for {len(outputs)} registers written to {args.changes}")
+    say(f"{len(gates)} spare gates ({kinds_used}) for {len(set(item[4][0] if item[4] else item[0] for item in outputs))} "
+        f"registers at {len(outputs)} pins written to {args.changes}")
     say(f"done in {time.time() - started:.0f} s")
 
 
