@@ -206,10 +206,11 @@ handoff-chains-case: $(HANDOFF_DIR)/base/aulla_ccs.chains $(HANDOFF_DIR)/base/au
 	@mkdir -p $(HANDOFF_CASE_DIR)
 	awk '$$1 == 3 && $$2 == 10 {held = $$3; next} $$1 == 3 && $$2 == 11 {print "3 10", $$3, $$4, $$5; print "3 11", held, $$4, $$5; next} \
 	    {print}' $< > $(HANDOFF_CASE_DIR)/swapped.chains
-	awk '$$1 == "chain" && $$2 == 5 {$$6 = $$6 - 1} $$1 == 5 && $$2 == 761 {next} {print}' $< > $(HANDOFF_CASE_DIR)/short.chains
+	awk '$$1 == "chain" && $$2 == 5 {$$6 = $$6 - 1; last = $$6} $$1 == 5 && $$2 == last {next} {print}' $< \
+	    > $(HANDOFF_CASE_DIR)/short.chains
 	awk '$$1 == 15 && $$2 == 0 {$$5 = "non-inverting"} {print}' $< > $(HANDOFF_CASE_DIR)/polarity.chains
 	$(call expect_chains_failure,swapped,chain 3 stage 10 is)
-	$(call expect_chains_failure,short,chain 5 has 761 stages in the order)
+	$(call expect_chains_failure,short,chain 5 has [0-9]* stages in the order)
 	$(call expect_chains_failure,polarity,chain 15 stage 0 is)
 
 # Port slacks under the block's constraints and under the hand-off files, on the same database and parasitics
