@@ -44,3 +44,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 042-release-runs,sign-off,0.0228,0.0,0.0103,0,0,21559
 043-drc-draws-800,drc,-,-,-,0,0,21559
 044-spare-cells,sign-off,0.0533,0.0,0.0083,0,0,21700
+046-drc-draws-spares,drc,-,-,-,0,0,21700
