@@ -8,7 +8,7 @@ DRC_TRIAL_DRAWS ?= build/signoff/aulla_ccs_trial $(sort $(wildcard build/drctria
 DRC_CASE_DIR := build/drc_cases
 
 .PHONY: drc-coverage drc-coverage-trial drc-windows-case eco-windows eco-windows-case spare-windows \
-    eco-spare-windows spare-windows-case
+    eco-spare-windows spare-windows-case trial-windows trial-spare-windows
 
 # Coverage tables of both revisions, written into runs/
 drc-coverage:
@@ -81,3 +81,12 @@ spare-windows-case:
 	@grep -q "^eco_windows: FAIL, .* windows with spare cells are in no draw" $(DRC_CASE_DIR)/spare_default_only.log \
 	    || { echo "spare windows: failed for another reason, see $(DRC_CASE_DIR)/spare_default_only.log"; exit 1; }
 	@echo "spare windows: failed on the default draw alone as it should"
+
+# Windows that the trial changed, and windows with spare cells, on the trial's GDS
+trial-windows:
+	@$(MAKE) --no-print-directory eco-windows ECO_WINDOWS_BASE=$(ECO_FINAL).def ECO_WINDOWS_DEF=$(TRIAL_FINAL).def \
+	    ECO_WINDOWS_DRAWS="$(DRC_TRIAL_DRAWS)" ECO_WINDOWS_LOG=$(TRIAL_DIR)/windows.log
+
+trial-spare-windows:
+	@$(MAKE) --no-print-directory spare-windows SPARE_WINDOWS_DEF=$(TRIAL_FINAL).def \
+	    SPARE_WINDOWS_DRAWS="$(DRC_TRIAL_DRAWS)" SPARE_WINDOWS_LOG=$(TRIAL_DIR)/spare_windows.log
