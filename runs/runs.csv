@@ -45,3 +45,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 043-drc-draws-800,drc,-,-,-,0,0,21559
 044-spare-cells,sign-off,0.0533,0.0,0.0083,0,0,21700
 046-drc-draws-spares,drc,-,-,-,0,0,21700
+045-eco-trial,sign-off,0.0178,0.0,0.0094,0,0,21700
