@@ -160,7 +160,7 @@ the top-level testbench (``+test=NAME``), listed in the testbench guide.
      - The testbench expects a write to STATUS to be refused and ID to read 0x0CC5_0100, so the trial's bench, gate-level and mutant checks fail on the patched design, and a trial that kept the design's own file would be compared with the frozen RTL.
      - serious
      - One patch in eco/ changes the RTL, the reference model and the bench's expected values and adds a run of the clear, applied to a copy under build/. The trial's sign-off names its own design file.
-     - trial bench runs, among them rx_error_clear; the trial's sign-off run
+     - trial bench runs, among them rx_error_clear, and the trial's sign-off run (run 045)
    * - E3
      - Spare flops outside the chains break full scan, and a fix that used one would leave a working register that no chain reaches.
      - serious
@@ -170,9 +170,9 @@ the top-level testbench (``+test=NAME``), listed in the testbench guide.
      - A revision field driven by tie cells would change the frozen RTL, and the unused tie of each pair would do nothing.
      - serious
      - No RTL change. The trial's patch sets the new ID value, and spare gates build it in the read logic.
-     - the trial's equivalence and rtl checks against its patched RTL
+     - the trial's equivalence job and sign-off's rtl check against its patched RTL (run 045)
    * - E5
      - Full DRC coverage by draws taken in order cannot be promised, because the draw is weighted by signal wire and spares near the edges put changes in sparse windows.
      - serious
      - A fixed number of draws in order on each GDS, with the windows covered stated and the windows left listed in the pending list and the README.
-     - coverage tables of the base, 800 MHz and trial draws
+     - coverage tables of the base, 800 MHz and trial draws (runs 045 and 046)
