@@ -565,40 +565,34 @@ Their layouts must be merged at the top level once they exist.
 What was run
 ------------
 
-The figures of both revisions come from run 041, the whole sign-off runs of
-``make signoff`` on the release commit of release 1.3, whose base layout is
-that of commit 211a3fd. ``make handoff`` built the views of both revisions
-from their routed databases in the same clone, and its checks passed (runs
-035 and 041 for the SDC files, their port slacks and the chain order). The models and the abstract were read back into OpenSTA
-and OpenROAD without errors when the rules were first written. No top level
-has used the views yet.
+The figures of both revisions come from run 044, the whole sign-off runs of
+``make signoff`` on a fresh clone of commit d24a079, the spare-cell base.
+``make handoff`` built the views of both revisions from their routed
+databases in the same clone, and its checks passed: the SDC files, their
+port slacks (hand-off slacks at most 0.01 ps above the block's, outputs up
+to 12.6 ps below) and the chain order. The models and the abstract were
+read back into OpenSTA and OpenROAD without errors when the rules were first
+written. No top level has used the views yet.
 
 Sign-off's DRC check runs the deck on 77 of the block's 384 windows of about
 10 um in each draw, drawn with a weight that grows with the signal wire in
-the window. No draw found a marker in a judged rule:
+the window. No draw found a marker in a judged rule (run 046):
 
 =========== ====== ================= =========================================
-Revision    Draws  Windows covered   Runs
+Revision    Draws  Windows covered   Windows left unjudged
 =========== ====== ================= =========================================
-base        49     384 of 384        030, 031, 032 and 040
-800 MHz     14     262 of 384        043
+base        14     261 of 384        7 of the 71 with spare cells
+800 MHz     14     261 of 384        the same 7, and 12 of the 60 that the
+                                     ECO changed
 =========== ====== ================= =========================================
 
-The 800 MHz revision's layout differs from the base's in 594 components
-(the 58 changed instances and the fill cells placed again beside them) and
-in the wires of 61 nets, which reach 64 windows. Its fourteen draws cover 53 of
-them, and the other 11, mostly along the west and south edges, have not
-been judged by a DRC draw (run 043). The windows that the ECO did not
-change hold the same cells and wires as the base's, whose draws cover them
-all. The windows of each
-draw are listed in ``runs/drc_coverage_base.txt`` and
-``runs/drc_coverage_800.txt``. The last twelve base seeds were chosen from a
-forecast of each seed's windows by a scratch script, which was not kept
-because it repeats the sign-off command's own sampling. The coverage is
-counted from the clips that the draws wrote. Markers in rules that stock
-blocks break too were found in 13 to 15 of the deck's 258 rules in each draw
-and are not judged, so run the chip's own DRC over the block's full area.
+The windows left lie mostly along the west and south edges, and are listed
+in the block's pending list. The windows of each draw are listed in
+``runs/drc_coverage_base.txt`` and ``runs/drc_coverage_800.txt``. Markers
+in rules that stock blocks break too were found in 12 to 15 of the deck's
+258 rules in each draw and are not judged, so run the chip's own DRC over
+the block's full area.
 
 The kit has no LVS deck. Sign-off's LVS check traced the GDS's metal and
 vias to the cells' pins, extracted no device, and took the macros as black
-boxes at their LEF pins (run 041).
+boxes at their LEF pins (run 044).
