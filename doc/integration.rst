@@ -332,25 +332,25 @@ script, over flops and macro clock pins, with the late derate:
      - Base (1.30 ns)
      - 800 MHz (1.25 ns)
    * - Insertion delay, latest sink (the state table)
-     - 273.4 ps (own script, run 041)
-     - 273.4 ps (own script, run 041)
-   * - Insertion delay, earliest sink (a ``dma_tx`` flop)
-     - 237.7 ps (own script, run 041)
-     - 237.7 ps (own script, run 041)
+     - 287.5 ps (own script, run 044)
+     - 287.5 ps (own script, run 044)
+   * - Insertion delay, earliest sink (the pair 2 low staging macro)
+     - 232.6 ps (own script, run 044)
+     - 232.6 ps (own script, run 044)
    * - Skew over flops and macro clock pins
-     - 35.7 ps (own script, run 041)
-     - 35.7 ps (own script, run 041)
+     - 54.9 ps (own script, run 044)
+     - 54.9 ps (own script, run 044)
    * - Mean arrival at the registers, sign-off, SS
-     - 235.3 ps (run 041)
-     - 235.3 ps (run 041)
+     - 233.5 ps (run 044)
+     - 233.5 ps (run 044)
    * - Limit on insertion delay and on skew
      - 350 ps and 80 ps
      - 350 ps and 80 ps
 
 Insertion at FF is not measured by the script. The timing models carry the
-tree's delay at each corner (246.4 ps at SS and 159.9 ps at FF as the
-longest clock tree path of both revisions' models at the smallest input
-slew, run 041). The latest sink is a macro clock pin, whose load comes from the
+tree's delay at each corner. The spare flops are sinks of the tree and are
+measured with the rest, with their clock gates opened as a fix that uses
+them would open them. The latest sink is a macro clock pin, whose load comes from the
 macro's typical view, so the insertion delay and the skew are estimates.
 The ECO kept the tree, so both revisions have the same clock figures.
 
@@ -439,9 +439,9 @@ and its vias down to the pins adds to it.
 =============================== =========================== =================
 Figure                          Base (1.30 ns)              800 MHz (1.25 ns)
 =============================== =========================== =================
-Static drop, VDD                1.22% (run 041)             1.25% (run 041)
-Static drop, VSS                1.62% (run 041)             1.67% (run 041)
-Power in the workload run       83.8 mW (run 041)           85.8 mW (run 041)
+Static drop, VDD                1.22% (run 044)             1.25% (run 044)
+Static drop, VSS                1.62% (run 044)             1.67% (run 044)
+Power in the workload run       84.2 mW (run 044)           86.2 mW (run 044)
 =============================== =========================== =================
 
 The worst node of each net lies at a table macro, VSS at the successor
