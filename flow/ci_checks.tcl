@@ -30,6 +30,14 @@ if {$sdc_warnings} {
 }
 report_check "constraints read cleanly" $sdc_warnings "$sdc_warnings warnings from $::env(SDC)"
 
+# Open the spare flops' clock gates, as a fix that uses a spare flop does. Their enables are tied low, so the
+# spare flops would have no clock and the scan inputs behind them no clocked start.
+set spare_gates [get_pins -quiet -of_objects [get_cells -quiet ${spare_prefix}*] -filter "lib_pin_name == ENA"]
+if {[llength $spare_gates]} {
+    set_case_analysis 1 $spare_gates
+}
+puts "Layout check: [llength $spare_gates] spare clock gates opened"
+
 # Look for unconstrained endpoints and other gaps in the constraints
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement

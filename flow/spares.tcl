@@ -364,5 +364,8 @@ puts [format "Spare cells: %d spare cells in %d sets, %.2f%% of %d standard cell
     [expr {100.0 * $spare_count / ($cell_count + $spare_count + $set_index)}] \
     [expr {$cell_count + $spare_count + $set_index}]]
 
+# Connect the new cells' supply pins
+global_connect
+
 write_db $flow_dir/4_spares.odb
 write_def $flow_dir/4_spares.def
