@@ -113,6 +113,21 @@ bench, gate-level simulation, coverage and mutants passed on the patched
 copy. A second run with ``--record`` wrote the trial's row. The trial is not
 signed off, for the same reasons as the revisions.
 
+DRC draws
+---------
+
+The default draw of the sign-off run and seeds 1 to 6, taken in order and
+beside other work, found no marker in a judged rule. Together they cover 215
+of the 384 windows (``runs/drc_coverage_trial.txt``)::
+
+    drc_windows: pass, 7 draws cover 215 of 384 windows
+    eco_windows: FAIL, 3 of 30 windows with changed cells are in no draw: x8y3 x9y0 x11y3
+    eco_windows: FAIL, 15 of 71 windows with spare cells are in no draw: x0y6 x1y1 x1y11 x1y13 x1y15 x2y10 x6y3 x8y4 x9y0 x11y8 x11y11 x15y1 x18y0 x21y1 x21y4
+
+The trial's wires reach 30 windows, of which 27 were judged (``make
+trial-windows``), and 56 of the 71 windows with spare cells were judged
+(``make trial-spare-windows``). The rest stand in ``signoff/pending``.
+
 What was not checked
 --------------------
 
