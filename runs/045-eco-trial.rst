@@ -110,8 +110,12 @@ constrained check stayed open on the spare flops, as on both revisions (run
 for the trial. Sign-off's own equivalence proved every register but the
 spare flops against the patched synthesized netlist, and its rtl check,
 bench, gate-level simulation, coverage and mutants passed on the patched
-copy. A second run with ``--record`` wrote the trial's row. The trial is not
-signed off, for the same reasons as the revisions.
+copy. A second run with ``--record`` wrote the trial's row to
+``runs/signoff.csv`` and ended::
+
+    SIGNOFF OPEN aulla_ccs_trial (not signed off): 27 passed; open: equiv, constrained; not applicable: antenna, rebuilt, levels, faults, record
+
+The trial is not signed off, for the same reasons as the revisions.
 
 DRC draws
 ---------

@@ -29,3 +29,18 @@ aulla_ccs_800,setup_slack_ns,0.022777
 aulla_ccs_800,synth_cells,48163
 aulla_ccs_800,timed_endpoints,50478
 aulla_ccs_800,wire_length_um,727579
+aulla_ccs_trial,bench_grants_per_kcycle,500
+aulla_ccs_trial,bench_small_grants_per_kcycle,331
+aulla_ccs_trial,cell_area_um2,9193.51
+aulla_ccs_trial,core_area_um2,36692.2
+aulla_ccs_trial,die_area_um2,37541.8
+aulla_ccs_trial,excepted_endpoints,7588
+aulla_ccs_trial,exceptions,16
+aulla_ccs_trial,hold_slack_ns,0.009404
+aulla_ccs_trial,max_delays_ns,1.25
+aulla_ccs_trial,period_ns,1.25
+aulla_ccs_trial,power_mw,86.2165
+aulla_ccs_trial,setup_slack_ns,0.017826
+aulla_ccs_trial,synth_cells,48027
+aulla_ccs_trial,timed_endpoints,50366
+aulla_ccs_trial,wire_length_um,731111
