@@ -22,6 +22,10 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports presetn]
 
+# Open the spare flops' clock gates, as scan_en does in this mode. Their functional enable is tied low, and the
+# timer then takes the gate as closed whatever its test enable holds, which would leave the spare flops unclocked.
+set_case_analysis 1 [get_pins -of_objects [get_cells spare_*] -filter "lib_pin_name == ENA"]
+
 # Drive and load every port
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
