@@ -494,10 +494,11 @@ Chains                           Clock   Flops in each (both revisions)
 15                               pclk    73
 ================================ ======= ==================================
 
-The ``clk`` chains hold the 80 spare flops too (Spare cells and
-metal-only fixes below). They shift like every other stage. Their clock
-gate is closed whenever ``scan_en`` is 0, so in a capture cycle they keep the
-value that was shifted in.
+Each ``clk`` chain ends with five or six of the 80 spare flops, between its
+last working flop and ``scan_out`` (Spare cells and metal-only fixes
+below). They shift like every other stage. Their clock gate is closed
+whenever ``scan_en`` is 0, so in a capture cycle they keep the value that
+was shifted in.
 
 No chain crosses between the clocks. Each stage inverts, because each
 flop's QN drives the next flop's scan input, so the value at ``scan_out``

@@ -307,7 +307,10 @@ All flops except the synchronizers are scan flops with a synchronous reset,
 because ASAP7 has no scan flop with an asynchronous reset. Chains 0 to 14
 hold ``clk`` flops and chain 15 holds the ``pclk`` flops, and no chain
 crosses domains. Clock gates are ICGx1 with SE on ``scan_en``. In shift mode
-``scan_en`` and ``test_mode`` are 1 by case analysis.
+``scan_en`` and ``test_mode`` are 1 by case analysis. The shift constraints
+also hold the enables of the spare clock gates at 1, as ``scan_en`` does
+through their test enables, because the timer takes a clock gate whose
+enable is tied low as closed whatever its test enable holds.
 
 Clock tree
 ~~~~~~~~~~
@@ -502,9 +505,14 @@ leaves them alone. The flops and the clock gate stay free, because the tree
 builder stops on a dont_touch sink. The clock gate takes ``clk`` from the
 tree and clocks both flops of its set. Its enable is tied low, so the flops
 hold in functional mode, and its test enable is on ``scan_en``, so they shift
-with the chains. The scan stitch puts the spare flops on the ``clk`` chains
-by location like every other flop, which keeps full scan without an
-exception.
+with the chains. The scan stitch puts the spare flops at the ends of the
+``clk`` chains, five or six to a chain between its last working flop and
+``scan_out``, which keeps full scan without an exception. No working flop's
+scan input then reads a spare flop, whose clock is held off in functional
+mode, so equivalence never has to reason through one. The stitch shares the
+spare flops out at the least total detour from the wire that each chain
+already runs from its last working flop to its ``scan_out`` pin, which
+adds about 770 um of chain wire.
 
 The spare cells stage runs after global placement. It collects the
 registers, keeps every site clear of the macros' halos and of the read
@@ -777,7 +785,7 @@ power grid                followpins, M5, M8 and M9 straps, per-macro straps
 global placement          first placement
 spare cells               40 spare sets, tied, the end of the flow in CI with
                           the scan stitch
-scan stitch               16 chains ordered by location, spare flops included
+scan stitch               16 chains ordered by location, spare flops at the ends
 placement                 detailed placement and repair
 clock tree                trunk, tree, macro clock pins, hold repair
 routing                   global and detailed routing, extraction

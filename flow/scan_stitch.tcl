@@ -87,17 +87,167 @@ foreach clock [dict keys $flops] {
     }
 }
 
-# Cut the core clock's curve into equal chains, and give the APB clock its own chain
-set chains {}
-set core_flops [lmap entry [lsort -integer -index 0 [dict get $flops clk]] { lindex $entry 1 }]
+# Keep the spare flops off the curve. They close the core clock's chains, so that no working flop's scan input
+# reads a flop that is clocked in no functional state, and equivalence never has to reason through one.
+set spare_flops {}
+set working {}
+foreach entry [lsort -integer -index 0 [dict get $flops clk]] {
+    set inst [lindex $entry 1]
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        lappend spare_flops $inst
+    } else {
+        lappend working $inst
+    }
+}
+
+# Cut the core clock's curve into chains of equal length, spares included, and give the APB clock its own chain
 set core_chains [expr {$chain_count - 1}]
+set core_count [expr {[llength $working] + [llength $spare_flops]}]
+set chains {}
+set tail_sizes {}
+set first 0
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set first [expr {$chain * [llength $core_flops] / $core_chains}]
-    set last [expr {($chain + 1) * [llength $core_flops] / $core_chains - 1}]
-    lappend chains [list clk [lrange $core_flops $first $last]]
+    set length [expr {($chain + 1) * $core_count / $core_chains - $chain * $core_count / $core_chains}]
+    set tail [expr {($chain + 1) * [llength $spare_flops] / $core_chains - $chain * [llength $spare_flops] / $core_chains}]
+    set last [expr {$first + $length - $tail - 1}]
+    lappend chains [list clk [lrange $working $first $last]]
+    lappend tail_sizes $tail
+    set first [expr {$last + 1}]
 }
 set apb_flops [lmap entry [lsort -integer -index 0 [dict get $flops pclk]] { lindex $entry 1 }]
 lappend chains [list pclk $apb_flops]
+
+proc distance {bterm inst} {
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set box [$inst getBBox]
+    expr {abs([$pin xCenter] - [$box xCenter]) + abs([$pin yCenter] - [$box yCenter])}
+}
+
+proc inst_distance {first second} {
+    set one [$first getBBox]
+    set two [$second getBBox]
+    expr {abs([$one xCenter] - [$two xCenter]) + abs([$one yCenter] - [$two yCenter])}
+}
+
+# Turn each chain to start at whichever end lies nearer its scan_in pin
+set turned {}
+set index 0
+foreach entry $chains {
+    lassign $entry clock members
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    if {[distance $scan_in [lindex $members end]] < [distance $scan_in [lindex $members 0]]} {
+        set members [lreverse $members]
+    }
+    lappend turned [list $clock $members]
+    incr index
+}
+set chains $turned
+
+# Solve a square assignment of rows to columns at the least total cost, by the Hungarian method with
+# potentials. Returns the column of each row.
+proc least_cost_assignment {cost} {
+    set size [llength $cost]
+    for {set index 0} {$index <= $size} {incr index} {
+        set row_potential($index) 0
+        set column_potential($index) 0
+        set owner($index) 0
+        set way($index) 0
+    }
+    for {set row 1} {$row <= $size} {incr row} {
+        set owner(0) $row
+        set column 0
+        for {set index 0} {$index <= $size} {incr index} {
+            set slack($index) 1e18
+            set used($index) 0
+        }
+        while {1} {
+            set used($column) 1
+            set current $owner($column)
+            set costs [lindex $cost [expr {$current - 1}]]
+            set delta 1e18
+            set next 0
+            for {set index 1} {$index <= $size} {incr index} {
+                if {$used($index)} {
+                    continue
+                }
+                set reduced [expr {[lindex $costs [expr {$index - 1}]] - $row_potential($current) - $column_potential($index)}]
+                if {$reduced < $slack($index)} {
+                    set slack($index) $reduced
+                    set way($index) $column
+                }
+                if {$slack($index) < $delta} {
+                    set delta $slack($index)
+                    set next $index
+                }
+            }
+            for {set index 0} {$index <= $size} {incr index} {
+                if {$used($index)} {
+                    set row_potential($owner($index)) [expr {$row_potential($owner($index)) + $delta}]
+                    set column_potential($index) [expr {$column_potential($index) - $delta}]
+                } else {
+                    set slack($index) [expr {$slack($index) - $delta}]
+                }
+            }
+            set column $next
+            if {$owner($column) == 0} {
+                break
+            }
+        }
+        while {$column} {
+            set previous $way($column)
+            set owner($column) $owner($previous)
+            set column $previous
+        }
+    }
+    set result [lrepeat $size 0]
+    for {set index 1} {$index <= $size} {incr index} {
+        lset result [expr {$owner($index) - 1}] [expr {$index - 1}]
+    }
+    return $result
+}
+
+# Share the spare flops out among the core chains at the least total detour on the wire that each chain
+# already runs from its last working flop to its scan_out pin. A spare flop inside that wire's box costs nothing.
+set slots {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    lappend slots {*}[lrepeat [lindex $tail_sizes $chain] $chain]
+}
+set ends [lmap entry [lrange $chains 0 end-1] { lindex $entry 1 end }]
+set outs {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    lappend outs [$block findBTerm "scan_out\[$chain\]"]
+}
+set cost [lmap inst $spare_flops {
+    lmap chain $slots {
+        set end [lindex $ends $chain]
+        set out [lindex $outs $chain]
+        expr {[inst_distance $end $inst] + [distance $out $inst] - [distance $out $end]}
+    }
+}]
+set tails [dict create]
+foreach inst $spare_flops slot [least_cost_assignment $cost] {
+    dict lappend tails [lindex $slots $slot] $inst
+}
+
+# Walk each chain's spare flops from its last working flop towards scan_out, farthest from the pin first
+set added 0
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set members [lindex $chains $chain 1]
+    set out [lindex $outs $chain]
+    set direct [distance $out [lindex $members end]]
+    set order [lmap inst [dict get $tails $chain] { list [distance $out $inst] $inst }]
+    set here [lindex $members end]
+    set length 0
+    foreach entry [lsort -integer -decreasing -index 0 $order] {
+        set inst [lindex $entry 1]
+        incr length [inst_distance $here $inst]
+        lappend members $inst
+        set here $inst
+    }
+    incr added [expr {$length + [distance $out $here] - $direct}]
+    lset chains $chain 1 $members
+}
+puts "Scan stitch: [llength $spare_flops] spare flops close the core chains, which adds [format %.0f [expr {double($added) / $dbu}]] um of chain wire"
 
 # Return the net on a pin, making one if the pin is open
 proc pin_net {iterm name} {
@@ -135,13 +285,7 @@ proc remove_unloaded {net} {
     }
 }
 
-proc distance {bterm inst} {
-    set pin [[lindex [$bterm getBPins] 0] getBBox]
-    set box [$inst getBBox]
-    expr {abs([$pin xCenter] - [$box xCenter]) + abs([$pin yCenter] - [$box yCenter])}
-}
-
-# Stitch each chain from scan_in to scan_out. The chain starts at whichever end lies nearer its scan_in pin.
+# Stitch each chain from scan_in to scan_out
 set chain_file [open $flow_dir/$design.chains w]
 puts $chain_file "# Scan chains in shift order from scan_in to scan_out. Every stage inverts, because QN drives the next SI."
 puts $chain_file "# chain <index> <clock> <scan_in> <scan_out> <length>"
@@ -152,9 +296,6 @@ foreach entry $chains {
     lassign $entry clock members
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set scan_out [$block findBTerm "scan_out\[$index\]"]
-    if {[distance $scan_in [lindex $members end]] < [distance $scan_in [lindex $members 0]]} {
-        set members [lreverse $members]
-    }
 
     # Drive the first stage from scan_in
     set net [$scan_in getNet]
