@@ -78,6 +78,49 @@ proc get_ports {args} {
     port_names [lindex $args 0] $direction
 }
 
+# Find instances of the netlist by name, and their connected pins by pin name, for constraints on inner pins
+proc netlist_instances {} {
+    if {![info exists ::instances]} {
+        set ::instances [dict create]
+        foreach {match master name connections} [regexp -all -inline {\n\s*(\w+)\s+(\w+)\s*\(([^;]*)\);} $::text] {
+            if {$master ne "module"} {
+                dict set ::instances $name $connections
+            }
+        }
+    }
+    return $::instances
+}
+
+proc get_cells {patterns} {
+    set found {}
+    foreach pattern $patterns {
+        set names [dict keys [netlist_instances] $pattern]
+        if {![llength $names]} {
+            error "write_handoff_sdc: no instance matches $pattern"
+        }
+        lappend found {*}[lmap name [lsort $names] { string cat cell: $name }]
+    }
+    return $found
+}
+
+proc get_pins {args} {
+    if {[llength $args] != 4 || [lindex $args 0] ne "-of_objects" || [lindex $args 2] ne "-filter"
+        || ![regexp {^lib_pin_name == (\w+)$} [lindex $args 3] -> pin]} {
+        error "write_handoff_sdc: get_pins $args is not handled"
+    }
+    set found {}
+    foreach cell [lindex $args 1] {
+        set name [string range $cell 5 end]
+        if {[regexp "\\.$pin\\(" [dict get [netlist_instances] $name]]} {
+            lappend found pin:$name/$pin
+        }
+    }
+    if {![llength $found]} {
+        error "write_handoff_sdc: no pin $pin on [lindex $args 1]"
+    }
+    return $found
+}
+
 proc get_clocks {names} { lmap name $names { string cat clock: $name } }
 proc get_lib_cells {names} { lmap name $names { string cat lib_cell: $name } }
 proc all_inputs {} { return query:all_inputs }
@@ -95,7 +138,7 @@ proc flatten {word} {
 
 proc plain {word} {
     if {[string match *:* $word] && ![catch {flatten $word} objects]
-        && [regexp {^(port|clock|lib_cell|query):} [lindex $objects 0]]} {
+        && [regexp {^(port|pin|clock|lib_cell|query):} [lindex $objects 0]]} {
         set word $objects
         set groups [dict create]
         foreach object $word {
@@ -106,6 +149,7 @@ proc plain {word} {
         dict for {kind names} $groups {
             switch $kind {
                 port { lappend queries "\[get_ports [list_words $names]\]" }
+                pin { lappend queries "\[get_pins [list_words $names]\]" }
                 clock { lappend queries "\[get_clocks [list_words $names]\]" }
                 lib_cell { lappend queries "\[get_lib_cells [list_words $names]\]" }
                 query { foreach name $names { lappend queries "\[[string map {| { }} $name]\]" } }
