@@ -41,9 +41,9 @@ liberty_pins = grep -oE '^ *pin\("[^"]+"\)' $(1) | sed -E 's/^ *pin\("(.*)"\)$$/
 
 # Write the views of one revision: folder, database, netlist, GDS, core period in ps, DEF, revision
 # The models are written from the block's functional SDC with its period set, less set_driving_cell, because the
-# model would count the driving cell into every arc. Each session then adds the driving cells back and measures its
-# corner's clock arrivals, which the delivered SDC files of that corner carry as numbers. A second session of each
-# corner measures the arrivals of shift mode for the shift files.
+# model would count the driving cell into every arc. Two more sessions of each corner measure the clock arrivals of
+# functional and of shift mode from the block's own constraints, which the delivered SDC files of that corner and
+# mode carry as numbers.
 define write_views
 	@echo "handoff: writing the views of $(2) into $(1)"
 	@mkdir -p $(1)/run
@@ -52,23 +52,25 @@ define write_views
 	cp $(3) $(1)/aulla_ccs.v
 	cp $(FLOW_DIR)/aulla_ccs.pins $(1)/aulla_ccs.pins
 	sed '1a set ::core_period $(5)' $(FLOW_SDC) | grep -v '^set_driving_cell' > $(1)/run/model_func.sdc
-	grep '^set_driving_cell' $(FLOW_SDC) > $(1)/run/drive.sdc
 	@for corner in $(HANDOFF_CORNERS); do \
 	    echo "handoff: $$corner session started"; start=$$SECONDS; \
 	    PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_DIR=$(FLOW_DIR) THREADS=$(HANDOFF_THREADS) HANDOFF_CORNER=$$corner \
-	        HANDOFF_DB=$(2) HANDOFF_SDC=$(1)/run/model_func.sdc HANDOFF_DRIVE_SDC=$(1)/run/drive.sdc HANDOFF_OUT=$(1) \
+	        HANDOFF_DB=$(2) HANDOFF_SDC=$(1)/run/model_func.sdc HANDOFF_OUT=$(1) \
 	        $(PNR) -exit flow/handoff.tcl > $(1)/run/$$corner.log 2>&1 \
 	        || { tail -20 $(1)/run/$$corner.log; echo "handoff: $$corner session failed, see $(1)/run/$$corner.log"; exit 1; }; \
 	    grep -E '^Handoff: ' $(1)/run/$$corner.log; \
-	    PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_DIR=$(FLOW_DIR) THREADS=$(HANDOFF_THREADS) HANDOFF_CORNER=$$corner \
-	        HANDOFF_MODE=shift HANDOFF_DB=$(2) HANDOFF_SDC=$(FLOW_SHIFT_SDC) HANDOFF_OUT=$(1) \
-	        $(PNR) -exit flow/handoff.tcl > $(1)/run/shift_$$corner.log 2>&1 \
-	        || { tail -20 $(1)/run/shift_$$corner.log; echo "handoff: $$corner shift session failed"; exit 1; }; \
-	    grep -E '^Handoff: ' $(1)/run/shift_$$corner.log; \
+	    for mode in func shift; do \
+	        sdc=$$([ $$mode = func ] && echo $(FLOW_SDC) || echo $(FLOW_SHIFT_SDC)); \
+	        PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_DIR=$(FLOW_DIR) THREADS=$(HANDOFF_THREADS) HANDOFF_CORNER=$$corner \
+	            HANDOFF_MODE=$$mode HANDOFF_DB=$(2) HANDOFF_SDC=$$sdc HANDOFF_PERIOD=$(5) HANDOFF_OUT=$(1) \
+	            $(PNR) -exit flow/handoff.tcl > $(1)/run/$${mode}_$$corner.log 2>&1 \
+	            || { tail -20 $(1)/run/$${mode}_$$corner.log; echo "handoff: $$corner $$mode session failed"; exit 1; }; \
+	        grep -E '^Handoff: ' $(1)/run/$${mode}_$$corner.log; \
+	    done; \
 	    echo "handoff: $$corner sessions done in $$((SECONDS - start)) s"; \
 	done
 	@digest=$$(md5sum < $(6) | cut -c1-32); for corner in $(HANDOFF_CORNERS); do \
-	    echo "measured in functional mode by the $${corner^^} session of make handoff ($(1)/run/$$corner.log) on $(2)," \
+	    echo "measured in functional mode by the $${corner^^} func session of make handoff ($(1)/run/func_$$corner.log) on $(2)," \
 	        "DEF md5 $$digest, with the parasitics of aulla_ccs_$$corner.spef" >> $(1)/run/clock_arrival_$$corner.txt; \
 	    echo "measured in shift mode by the $${corner^^} shift session of make handoff ($(1)/run/shift_$$corner.log)" \
 	        "on $(2), DEF md5 $$digest, with the parasitics of aulla_ccs_$$corner.spef" \
