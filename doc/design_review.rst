@@ -154,25 +154,25 @@ the top-level testbench (``+test=NAME``), listed in the testbench guide.
    * - E1
      - A tied spare flop that nothing reads could stop the equivalence jobs, if they refuse registers that nothing shows.
      - serious
-     - The jobs run in mode replace with free registers and no reset check, and they pass with the spare flops, which they leave out of the comparison. eqcheck's spare setting was tried and cannot be set: it is refused without a reset check, and with one it rejects the spare clock gates' tied enables. The tools notes state what a pass then claims, and the item stays on the pending list.
-     - equivalence jobs of both revisions on the spare-cell base; run 044
+     - The jobs run in mode replace with free registers and no reset check, and they pass with the spare flops, which they leave out of the comparison. eqcheck's spare setting was tried and cannot be set: it is refused without a reset check, and with one it rejects the spare clock gates' tied enables. The tools notes state what a pass then claims, and the item stays on the pending list. The spare flops close the chains, so no working flop's scan input reads one, and sign-off's equivalence passes on both revisions.
+     - equivalence jobs and sign-off's equivalence on both revisions of the spare-cell base; runs 044 and 047
    * - E2
      - The testbench expects a write to STATUS to be refused and ID to read 0x0CC5_0100, so the trial's bench, gate-level and mutant checks fail on the patched design, and a trial that kept the design's own file would be compared with the frozen RTL.
      - serious
      - One patch in eco/ changes the RTL, the reference model and the bench's expected values and adds a run of the clear, applied to a copy under build/. The trial's sign-off names its own design file.
-     - trial bench runs, among them rx_error_clear, and the trial's sign-off run (run 045)
+     - trial bench runs, among them rx_error_clear, and the trial's sign-off runs (runs 045 and 049)
    * - E3
      - Spare flops outside the chains break full scan, and a fix that used one would leave a working register that no chain reaches.
      - serious
-     - The spare flops are stitched into the chains with their data inputs tied, behind a clock gate whose enable is tied low and whose test enable is scan_en.
-     - floorplan and scan check and scan shift check of both revisions on the spare-cell base; spare report
+     - The spare flops are stitched into the chains with their data inputs tied, behind a clock gate whose enable is tied low and whose test enable is scan_en. They close the chains, five or six to each, and the shift constraints hold the spare gates' enables at 1, so that every scan input and output that they drive is timed.
+     - floorplan and scan check and scan shift check of both revisions on the spare-cell base; spare report; sign-off's constrained check (runs 044 and 047)
    * - E4
      - A revision field driven by tie cells would change the frozen RTL, and the unused tie of each pair would do nothing.
      - serious
      - No RTL change. The trial's patch sets the new ID value, and spare gates build it in the read logic.
-     - the trial's equivalence job and sign-off's rtl check against its patched RTL (run 045)
+     - the trial's equivalence job and sign-off's rtl check against its patched RTL (runs 045 and 049)
    * - E5
      - Full DRC coverage by draws taken in order cannot be promised, because the draw is weighted by signal wire and spares near the edges put changes in sparse windows.
      - serious
      - A fixed number of draws in order on each GDS, with the windows covered stated and the windows left listed in the pending list and the README.
-     - coverage tables of the base, 800 MHz and trial draws (runs 045 and 046)
+     - coverage tables of the base, 800 MHz and trial draws (runs 045, 046 and 050)

@@ -199,36 +199,43 @@ clock pin instead, with these arrivals written in:
 * an output's maximum delay is its budget less the early arrival, and its
   minimum delay is minus the late arrival.
 
-Each corner's arrivals are measured in that corner's own session of the
-hand-off, on the routed database with the corner's SPEF and with the
-block's driving cells on every input, at the register that the block's
-constraints name at that corner. Both revisions have the same arrivals:
+Each corner's arrivals are measured in a session of their own, which reads
+the routed database, the corner's SPEF and the block's own constraints, at
+the register that those constraints name at that corner:
 
-======== ======= =========== =========== ====================================================
-Clock    Corner  Early       Late        Register
-======== ======= =========== =========== ====================================================
-``clk``  SS      215.34 ps   254.33 ps   ``u_step_table.stage2_word[42]$_SDFF_PP0_``
-``clk``  FF      137.54 ps   160.84 ps   ``u_ready_window.g_step[47].fields[43]$_SDFF_PP0_``
-``pclk`` SS      86.07 ps    101.44 ps   ``u_apb.rdata[7]$_SDFFE_PP0P_``
-``pclk`` FF      55.93 ps    64.80 ps    ``u_apb.rdata[12]$_SDFFE_PP0P_``
-======== ======= =========== =========== ====================================================
+======== ======= =========== =========== ============ ====================================================================
+Clock    Corner  Early       Late        Revision     Register
+======== ======= =========== =========== ============ ====================================================================
+``clk``  SS      214.64 ps   252.26 ps   both         ``u_ready_window.step[30][4]$_SDFFE_PP0P_``
+``clk``  FF      138.45 ps   161.63 ps   base         ``u_ready_window.g_step[1].fields[9]$_SDFF_PP0_``
+``clk``  FF      138.58 ps   161.50 ps   800 MHz      ``u_ready_window.g_step[59].fields[16]$_SDFF_PP0_``
+``pclk`` SS      74.93 ps    88.88 ps    both         ``u_apb.rdata[2]$_SDFFE_PP0P_``
+``pclk`` FF      49.07 ps    57.18 ps    both         ``u_apb.rdata[3]$_SDFFE_PP0P_``
+======== ======= =========== =========== ============ ====================================================================
 
 A comment above the port delays of each file names the register and gives
 its arrivals, with the database, its DEF md5 and the session log that
-measured them. The shift files use the functional arrivals, because both
-modes share the clock tree and name the same register.
+measured them. The shift files carry arrivals measured in the same way in
+shift mode, where ``scan_en`` opens the spare flops' clock gates. There
+``clk`` arrives at 214.77 and 252.11 ps at SS and at 139.11 and 160.93 ps
+at FF (``u_ready_window.g_row[39].g_column[43].g_pair.older$_SDFFE_PP0P_``
+and ``u_ready_window.step[39][5]$_SDFFE_PP0P_``) on both revisions, and
+``pclk`` as in functional mode. The shift files also hold the enables of
+the 40 spare clock gates at 1, as the block's own shift constraints do,
+because the timer takes a clock gate whose enable is tied low as closed
+whatever its test enable holds.
 
 ``make handoff-slacks`` times the block's own constraints and each hand-off
 file on the same database and SPEF, for both revisions, corners and modes,
 and fails if a hand-off port slack comes out above the block's. The input
 slacks are equal to within 0.01 ps. The output slacks under the hand-off
-files are lower by 13.0 ps on ``clk`` at SS and 7.5 to 7.9 ps at FF, and by 4.7 to
-15.3 ps on ``pclk``. In the block's own timing, the captured output is
+files are lower by 14.0 to 17.6 ps on ``clk`` at SS and 7.5 to 10.7 ps at
+FF, and by 4.9 to 13.5 ps on ``pclk`` (run 048). In the block's own timing, the captured output is
 clocked at the reference register, so the timer removes the pessimism of
 the clock tree that it shares with the launching register (at least the
 trunk). An output delay taken from the clock pin has no clock path, so no
 such credit applies, and the hand-off files err on the safe side by that
-amount. Run 035 gives the whole comparison.
+amount.
 
 Scan chain order
 ~~~~~~~~~~~~~~~~

@@ -538,30 +538,34 @@ Figure                                   Spare-cell base
 ======================================== =====================================
 sets                                     40
 spare cells                              680, and 40 ties
-share of the standard cells              1.12% of 60,634
+share of the standard cells              1.12% of 60,759
 area                                     100.3 um2, and 1.7 um2 of ties
 farthest register from a full set        22.2 um
 utilization at placement                 57.6% of the core (57.3% without)
 ======================================== =====================================
 
-Against release 1.3 on the same flow (run 044), the spares cost the base
-this:
+Against release 1.3 on the same flow (runs 041 and 047), the spares cost
+the base this:
 
 ========================================= ============== ===============
 Figure                                    Release 1.3    Spare-cell base
 ========================================= ============== ===============
-Setup at 1.30 ns, sign-off                +56.2 ps       +53.3 ps
-Setup at 1.25 ns before the ECO, flow     -6.2 ps        -3.0 ps
-Hold buffers in the routed base           4,376          3,927
-Power in the workload run, sign-off       83.8 mW        84.2 mW
-Clock skew, own script                    35.7 ps        54.9 ps
-ECO change list                           58 instances   77 instances
+Setup at 1.30 ns, sign-off                +56.2 ps       +43.5 ps
+Setup at 1.25 ns before the ECO, flow     -6.2 ps        -12.0 ps
+Hold buffers in the routed base           4,376          3,958
+Power in the workload run, sign-off       83.8 mW        84.0 mW
+Clock skew, own script                    35.7 ps        49.2 ps
+ECO change list                           58 instances   84 instances
 ========================================= ============== ===============
 
-The setup figures move by 3 ps either way, the spread of a changed
-placement, and no spare lies on a reported setup path. The skew rose
-because two macro clock feeds landed 8 ps before and 24 ps after the flops'
-spread when the tree was built again, and it stays within 80 ps.
+No spare cell lies on any path of sign-off's setup report. The worst setup
+path of the spare-cell base runs from the input ``dma_rd_ready``, under its
+50% budget, to the DMA request queue, and the loss against release 1.3
+comes from a changed placement, not from a spare on a path: with the spares
+in the same places, run 044 read +53.3 ps on a scan stitch that differed
+only in where the spare flops stand in the chains. The skew rose because
+macro clock feeds landed apart from the flops' spread when the tree was
+built again, and it stays within 80 ps.
 
 The sets stand at these places on the final base (centre of the set's
 cells, from the spare report):
@@ -581,14 +585,14 @@ s08     169.0    16.0 s28     166.4    73.5
 s09      61.5    18.4 s29     211.4    73.5
 s10     101.5    25.9 s30     216.4    73.5
 s11     196.4    31.1 s31      29.0    75.8
-s12      24.0    38.3 s32     116.4    83.5
+s12      24.1    38.2 s32     116.5    83.5
 s13      68.9    38.4 s33      68.9    86.0
 s14     208.9    41.1 s34      26.4    98.6
 s15     111.5    43.5 s35      18.9   111.0
-s16      51.5    48.4 s36     116.4   115.8
+s16      51.5    48.3 s36     116.4   115.8
 s17      86.5    48.4 s37     211.4   115.8
 s18      96.4    48.4 s38      21.4   133.4
-s19     128.9    48.4 s39      16.4   148.5
+s19     129.0    48.4 s39      16.4   148.5
 ===== ======= ======= ===== ======= =======
 
 Seven sets line the south face of the read corridor and five stand at the
