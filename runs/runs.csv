@@ -46,3 +46,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 044-spare-cells,sign-off,0.0533,0.0,0.0083,0,0,21700
 046-drc-draws-spares,drc,-,-,-,0,0,21700
 045-eco-trial,sign-off,0.0178,0.0,0.0094,0,0,21700
+047-spare-chain-ends,sign-off,0.0435,0.0,0.0095,0,0,21716
+048-release-1.4,sign-off,0.0142,0.0,0.0095,0,0,21716
+049-eco-trial-signoff,sign-off,0.0143,0.0,0.0095,0,0,21716
+050-drc-draws-release-1.4,drc,-,-,-,0,0,21716
