@@ -27,27 +27,24 @@ power grid and clock tree:
    * - base
      - 1.30 ns
      - 770 MHz
-     - routed, with spare cells and GDS, every target met, not signed off
-       (run 044, see below)
+     - routed, with spare cells and GDS
    * - 800 MHz
      - 1.25 ns
      - 800 MHz
      - the base's layout with the ECO round's change list applied, with
-       GDS, every target met, not signed off (run 044)
+       GDS
 
-Both revisions meet every target of the specification. Sign-off fails on
-each in two checks that cannot judge the spare flops, its equivalence and
-its constrained check, and the project's own checks stand in for them
-(*Aulla-CCS README*, Status). Until the sign-off command can judge them,
-neither revision is signed off.
+Whether each revision is signed off, its figures against the targets and
+the run and commit that they come from stand in *Aulla-CCS README*, Status
+and Targets.
 
 Take the base views into the top level first. The 800 MHz views replace
 them once the fabric's own closure at 800 MHz is approved. The ECO round
 applies a committed list of cell changes to the base and runs no repair at
 build time, so the 800 MHz views change only when the list or the base
-does. The list swaps 38 cells in Vt, resizes 20 cells and adds 19 hold
-buffers, and the round routes the nets that they touch again and places
-fill cells again beside them (68 nets by the frozen check, run 044). The
+does. The list swaps cells in Vt, resizes cells and adds buffers (the
+counts stand in *Aulla-CCS README*, ECO rounds), and the round routes the
+nets that they touch again and places fill cells again beside them. The
 two revisions therefore have the same abstract, pin order, chain order,
 outline, macros, spare cells, power grid and clock tree, and differ in
 their GDS, netlists, timing models, parasitics, SDC files and the wires of
@@ -55,8 +52,9 @@ those nets. The functional constraints are written for each period, so
 swap all of these together.
 
 The functional ECO trial of *Aulla-CCS README*, Functional ECO trial, is
-not a revision. It shows on the 800 MHz layout how a metal-only fix is made
-(Spare cells and metal-only fixes below), and its views are not delivered.
+not a revision, and its views are not delivered. It showed on an earlier
+800 MHz layout how a metal-only fix is made (Spare cells and metal-only
+fixes below).
 
 Hand-off views
 --------------
@@ -183,8 +181,8 @@ Load the SDC file of the corner that you time, with the Liberty files and
 the SPEF of the same corner: ``aulla_ccs_func_ss.sdc`` with the SS Liberty
 files and ``aulla_ccs_ss.spef``, and ``aulla_ccs_func_ff.sdc`` with the FF
 Liberty files and ``aulla_ccs_ff.spef``. The port delays hold the clock
-arrival of one corner, and the clock arrives 78 to 94 ps earlier at FF than
-at SS. The SS file timed at FF leaves input hold 78 ps optimistic.
+arrival of one corner, and the clock arrives earlier at FF than at SS. The
+SS file timed at FF leaves input hold optimistic by that difference.
 
 The block's own constraints count each port budget from the clock pin of
 one register, the one whose arrival lies nearest the mean clock arrival at
@@ -201,37 +199,21 @@ clock pin instead, with these arrivals written in:
 
 Each corner's arrivals are measured in a session of their own, which reads
 the routed database, the corner's SPEF and the block's own constraints, at
-the register that those constraints name at that corner:
-
-======== ======= =========== =========== ============ ====================================================================
-Clock    Corner  Early       Late        Revision     Register
-======== ======= =========== =========== ============ ====================================================================
-``clk``  SS      214.64 ps   252.26 ps   both         ``u_ready_window.step[30][4]$_SDFFE_PP0P_``
-``clk``  FF      138.45 ps   161.63 ps   base         ``u_ready_window.g_step[1].fields[9]$_SDFF_PP0_``
-``clk``  FF      138.58 ps   161.50 ps   800 MHz      ``u_ready_window.g_step[59].fields[16]$_SDFF_PP0_``
-``pclk`` SS      74.93 ps    88.88 ps    both         ``u_apb.rdata[2]$_SDFFE_PP0P_``
-``pclk`` FF      49.07 ps    57.18 ps    both         ``u_apb.rdata[3]$_SDFFE_PP0P_``
-======== ======= =========== =========== ============ ====================================================================
-
-A comment above the port delays of each file names the register and gives
-its arrivals, with the database, its DEF md5 and the session log that
-measured them. The shift files carry arrivals measured in the same way in
-shift mode, where ``scan_en`` opens the spare flops' clock gates. There
-``clk`` arrives at 214.77 and 252.11 ps at SS and at 139.11 and 160.93 ps
-at FF (``u_ready_window.g_row[39].g_column[43].g_pair.older$_SDFFE_PP0P_``
-and ``u_ready_window.step[39][5]$_SDFFE_PP0P_``) on both revisions, and
-``pclk`` as in functional mode. The shift files also hold the enables of
-the 40 spare clock gates at 1, as the block's own shift constraints do,
-because the timer takes a clock gate whose enable is tied low as closed
-whatever its test enable holds.
+the register that those constraints name at that corner. A comment above
+the port delays of each file names the register and gives its arrivals,
+with the database, its DEF md5 and the session log that measured them. The
+shift files carry arrivals measured in the same way in shift mode, where
+``scan_en`` opens the spare flops' clock gates. The shift files also hold
+the enables of the 40 spare clock gates at 1, as the block's own shift
+constraints do, because the timer takes a clock gate whose enable is tied
+low as closed whatever its test enable holds.
 
 ``make handoff-slacks`` times the block's own constraints and each hand-off
 file on the same database and SPEF, for both revisions, corners and modes,
-and fails if a hand-off port slack comes out above the block's. The input
-slacks are equal to within 0.01 ps. The output slacks under the hand-off
-files are lower by 14.0 to 17.6 ps on ``clk`` at SS and 7.5 to 10.7 ps at
-FF, and by 4.9 to 13.5 ps on ``pclk`` (run 048). In the block's own timing, the captured output is
-clocked at the reference register, so the timer removes the pessimism of
+and fails if a hand-off port slack comes out more than 0.02 ps above the
+block's, which allows for the arrivals written to 0.01 ps. The input slacks
+come out equal, and the output slacks lower. In the block's own timing, the
+captured output is clocked at the reference register, so the timer removes the pessimism of
 the clock tree that it shares with the launching register (at least the
 trunk). An output delay taken from the clock pin has no clock path, so no
 such credit applies, and the hand-off files err on the safe side by that
@@ -328,37 +310,17 @@ buffered trunk inside carries it to the centre of the sinks. ``pclk`` is the
 100 MHz APB clock, on the south edge next to it (x = 7.952 um, M7). The two
 are asynchronous, so declare them so at the top level.
 
-The insertion delay of ``clk`` is measured at SS by the project's clock
-script, over flops and macro clock pins, with the late derate:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure
-     - Base (1.30 ns)
-     - 800 MHz (1.25 ns)
-   * - Insertion delay, latest sink (the state table)
-     - 287.5 ps (own script, run 044)
-     - 287.5 ps (own script, run 044)
-   * - Insertion delay, earliest sink (the pair 2 low staging macro)
-     - 232.6 ps (own script, run 044)
-     - 232.6 ps (own script, run 044)
-   * - Skew over flops and macro clock pins
-     - 54.9 ps (own script, run 044)
-     - 54.9 ps (own script, run 044)
-   * - Mean arrival at the registers, sign-off, SS
-     - 233.5 ps (run 044)
-     - 233.5 ps (run 044)
-   * - Limit on insertion delay and on skew
-     - 350 ps and 80 ps
-     - 350 ps and 80 ps
+The insertion delay and the skew of ``clk`` are measured at SS by the
+project's clock script, over flops and macro clock pins, with the late
+derate, against limits of 350 ps and 80 ps. Their figures stand in
+*Aulla-CCS README*, Targets.
 
 Insertion at FF is not measured by the script. The timing models carry the
 tree's delay at each corner. The spare flops are sinks of the tree and are
 measured with the rest, with their clock gates opened as a fix that uses
-them would open them. The latest sink is a macro clock pin, whose load comes from the
-macro's typical view, so the insertion delay and the skew are estimates.
+them would open them. The latest sink is a macro clock pin, whose load
+comes from the macro's typical view, so the insertion delay and the skew
+are estimates.
 The ECO kept the tree, so both revisions have the same clock figures.
 
 Port budgets
@@ -441,19 +403,9 @@ top across the block. Connect all 11 pins of each net along their length.
 The static drop inside the block must stay within 2% of the supply on each
 rail, 14 mV at 0.70 V. That is the block's share of the chip's limit.
 Sign-off took each M9 pin shape as an ideal source, so the drop in your grid
-and its vias down to the pins adds to it.
-
-=============================== =========================== =================
-Figure                          Base (1.30 ns)              800 MHz (1.25 ns)
-=============================== =========================== =================
-Static drop, VDD                1.22% (run 044)             1.25% (run 044)
-Static drop, VSS                1.62% (run 044)             1.67% (run 044)
-Power in the workload run       84.2 mW (run 044)           86.2 mW (run 044)
-=============================== =========================== =================
-
-The worst node of each net lies at a table macro, VSS at the successor
-table (x 42 um, y 113 um) and VDD at the settings table (x 141 um,
-y 13 um).
+and its vias down to the pins adds to it. The drop on each rail and the
+power in the workload run stand in *Aulla-CCS README*, Targets. The worst
+node of each net lies at a table macro.
 
 Both figures are estimates, because the macros' power comes from their
 typical views and from a fixed allowance of 3 mW for each staging macro and
@@ -469,14 +421,8 @@ so you can drive them from any reset source without a clock relation. Ready
 and valid outputs drop as soon as a reset asserts.
 
 Each reset must be held for at least 4 ``pclk`` cycles and 32 ``clk``
-cycles, whichever is longer:
-
-======================= ================= ==================
-Reset                   Base (1.30 ns)    800 MHz (1.25 ns)
-======================= ================= ==================
-``rst_n``               41.6 ns           40 ns
-``presetn``             41.6 ns           40 ns
-======================= ================= ==================
+cycles, whichever is longer. *Aulla-CCS interface*, Resets, gives the
+lengths in ns for each revision.
 
 After a core reset the block clears its tables for 64 ``clk`` cycles, and
 until then it answers each APB access with ``apb_slverr``. The full
@@ -567,40 +513,26 @@ static drop.
 
 The macros are empty cells in the GDS, because the kit has no layout for
 them, and sign-off took them as black boxes at their LEF pins in DRC and
-LVS.
-Their layouts must be merged at the top level once they exist.
+LVS. Their layouts must be merged at the top level once they exist.
 
 What was run
 ------------
 
-The figures of both revisions come from run 044, the whole sign-off runs of
-``make signoff`` on a fresh clone of commit d24a079, the spare-cell base.
-``make handoff`` built the views of both revisions from their routed
-databases in the same clone, and its checks passed: the SDC files, their
-port slacks (hand-off slacks at most 0.01 ps above the block's, outputs up
-to 12.6 ps below) and the chain order. The models and the abstract were
-read back into OpenSTA and OpenROAD without errors when the rules were first
-written. No top level has used the views yet.
+*Aulla-CCS README*, Status, names the whole sign-off run and the commit that
+built the delivered databases, and ``make handoff`` built the views of both
+revisions from those databases in the same clone, with the checks above.
+The models and the abstract were read back into OpenSTA and OpenROAD
+without errors when the rules were first written. No top level has used the
+views yet.
 
 Sign-off's DRC check runs the deck on 77 of the block's 384 windows of about
 10 um in each draw, drawn with a weight that grows with the signal wire in
-the window. No draw found a marker in a judged rule (run 046):
-
-=========== ====== ================= =========================================
-Revision    Draws  Windows covered   Windows left unjudged
-=========== ====== ================= =========================================
-base        14     261 of 384        7 of the 71 with spare cells
-800 MHz     14     261 of 384        the same 7, and 12 of the 60 that the
-                                     ECO changed
-=========== ====== ================= =========================================
-
-The windows left lie mostly along the west and south edges, and are listed
-in the block's pending list. The windows of each draw are listed in
-``runs/drc_coverage_base.txt`` and ``runs/drc_coverage_800.txt``. Markers
-in rules that stock blocks break too were found in 12 to 15 of the deck's
-258 rules in each draw and are not judged, so run the chip's own DRC over
-the block's full area.
+the window. The draws that were run on each GDS, the windows that they
+cover and those left unjudged stand in *Aulla-CCS README*, Status, and the
+windows of each draw in ``runs/drc_coverage_base.txt`` and
+``runs/drc_coverage_800.txt``. Markers in rules that stock blocks break too
+are not judged, so run the chip's own DRC over the block's full area.
 
 The kit has no LVS deck. Sign-off's LVS check traced the GDS's metal and
 vias to the cells' pins, extracted no device, and took the macros as black
-boxes at their LEF pins (run 044).
+boxes at their LEF pins.

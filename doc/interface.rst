@@ -61,7 +61,8 @@ Port             Width Dir Function
 
 ``intake_ready`` is low during reset, during the table clear that follows
 every core reset, until software sets ``CTRL.ENABLE``, and after a fatal
-error.
+error. It also drops while decrements or a ``COMM_BASE`` access hold the step
+table.
 
 Step descriptor
 ^^^^^^^^^^^^^^^
@@ -187,7 +188,7 @@ answered with ``apb_slverr`` and has no effect. Then:
 1. Write ``CLASS_RANGE`` for each class in use.
 2. Write ``CREDIT`` for each destination and class in use.
 3. Write ``COMM_BASE`` for each communicator in use.
-4. Set ``CTRL.ENABLE``. ``intake_ready`` rises within a few cycles.
+4. Set ``CTRL.ENABLE``. ``intake_ready`` rises before that write ends.
 
 Class ranges and initial credits can be written only while ``ENABLE`` is 0.
 ``ENABLE`` can only be set; it clears on a core reset alone. So they are
@@ -241,8 +242,8 @@ receive ``link_req``: peer, comm, step, ``link_rx``: four beats naming the slot
 The chunk address is ``COMM_BASE[comm] + offset + chunk index``, modulo
 2^27. Requests of one port leave in grant order.
 
-The slot is returned when the chunk's last beat has left its send port. The
-credit is returned by the destination on ``credit_*`` (peer) or
+The slot is returned as the chunk's last beat is registered at its send
+port, and can be granted in the next cycle. The credit is returned by the destination on ``credit_*`` (peer) or
 ``dma_credit_*`` (local memory), one credit per transfer. A return and a
 grant on the same counter in the same cycle both count.
 
@@ -266,7 +267,8 @@ beat 0 in one cycle out of four (a fixed phase of the staging rotation) and
 then on the three cycles after it, so a source that keeps ``valid`` high
 waits at most three cycles for beat 0 and then streams. A beat that breaks
 this order (a wrong beat number, or a slot that differs from beat 0's) sets
-``STATUS.RX_ERROR`` and the chunk's data is undefined.
+``STATUS.RX_ERROR``, and the data of the chunk that beat 0 began is
+undefined. No other slot is written.
 
 Sends
 ~~~~~
@@ -288,17 +290,21 @@ Memory ordering
 ^^^^^^^^^^^^^^^
 
 Local memory must make every ``dma_tx`` write visible to any ``dma_rd`` read
-that it accepts later. A receive step completes only after its last beat has
-left on ``dma_tx``, and its successor's reads are requested only after that
-completion, so the successor reads what the receive step wrote.
+that it accepts later. A receive step completes only after all its chunks
+have left on ``dma_tx``, and its successor's reads are requested only after
+that completion, so the successor reads what the receive step wrote.
 
 Completions
 ~~~~~~~~~~~
 
-A step completes when the last beat of its last chunk has left its send
-port. The block then decrements each successor's count and offers the
-completion on ``cpl``. Completions of different steps may be offered in any
-order. ``cpl_valid`` and the payload are held until ``cpl_ready`` is seen.
+A step completes when every one of its chunks has left its send port. The
+block then decrements each successor's count and offers the completion on
+``cpl``. Completions of different steps may be offered in any order.
+``cpl_valid`` and the payload are held until ``cpl_ready`` is seen.
+
+Up to three completions wait for ``cpl_ready``, each with its successors
+released. While three wait, a step that completes releases its successors
+only as ``cpl`` takes completions.
 
 Latency and rate
 ~~~~~~~~~~~~~~~~
@@ -327,7 +333,8 @@ grant every two cycles with both flows busy. Bursts grant every cycle until
 queues, slots or credits run out.
 
 The step table is read once for each intake and once for each decrement,
-one per cycle. The full rate therefore holds for steps of at least
+one per cycle, and each ``COMM_BASE`` access takes up to two of its cycles.
+The full rate therefore holds for steps of at least
 (1 + P) / 2 chunks, where P is the step's number of predecessors. Smaller
 steps run at a lower rate.
 
@@ -368,9 +375,12 @@ A write to ``CLASS_RANGE`` or ``CREDIT`` while ``ENABLE`` is 1 is refused.
 A ``CLASS_RANGE`` write whose base plus size exceeds 256 is refused. Ranges
 of different classes must not overlap; the block does not check this.
 Writing ``CREDIT`` sets both the initial credit and the current count.
+Bits that the table does not list read as 0, and writes ignore them and the
+read-only count.
 
-``COMM_BASE`` can be written at any time. A grant reads the whole word, old
-or new; which one is free when the write and the grant meet. Do not change
+``COMM_BASE`` can be written at any time. A step reads the word once, when
+it becomes ready, and uses it for all its chunks. A write that meets that
+read gives the old or the new word whole. Do not change
 the base of a communicator that has steps outstanding.
 
 STATUS
@@ -408,14 +418,19 @@ Each reset asserts asynchronously and is released through a two-flop
 synchronizer in its own domain. Ready and valid outputs drop as soon as the
 reset asserts, so no transfer happens on any edge while the reset is low.
 
-=========== ===================================== ===================================
-Reset       Minimum length                        Clears
-=========== ===================================== ===================================
-``rst_n``   4 ``pclk`` and 32 ``clk`` cycles      the core (``clk`` domain); starts the
-            (40 ns at the rated clocks)           table clear
-``presetn`` 4 ``pclk`` and 32 ``clk`` cycles      the APB slave (``pclk`` domain)
-            (40 ns)
-=========== ===================================== ===================================
+=========== ======================================== ===================================
+Reset       Minimum length                           Clears
+=========== ======================================== ===================================
+``rst_n``   4 ``pclk`` and 32 ``clk`` cycles         the core (``clk`` domain); starts the
+            (41.6 ns at 1.30 ns, 40 ns at 1.25 ns)   table clear
+``presetn`` 4 ``pclk`` and 32 ``clk`` cycles         the APB slave (``pclk`` domain)
+            (41.6 ns at 1.30 ns, 40 ns at 1.25 ns)
+=========== ======================================== ===================================
+
+Once the clear that follows a core reset ends, every register but ``ID``
+reads 0. From the release of ``rst_n`` until software sets ``ENABLE``, both
+receive ports take and drop every beat without checking its order
+(``ready`` stays high), and credit returns are ignored.
 
 Power-up
 ~~~~~~~~
@@ -436,9 +451,7 @@ answers every access with ``apb_slverr`` without performing it. An access
 that had already crossed to the core is answered with ``apb_slverr``.
 
 Requests issued before the reset may still be answered, and credits may
-still return. Until software sets ``ENABLE`` again, both receive ports take
-and drop every beat (``ready`` stays high), and credit returns are ignored.
-Software sets ``ENABLE`` after the neighbouring DMA and link have been
+still return. They are dropped until ``ENABLE`` is set again. Software sets ``ENABLE`` after the neighbouring DMA and link have been
 drained or reset, and reloads the credits before it. A chunk cut short on a
 send port by the reset shows as a beat sequence that does not reach beat 3,
 and the receiver drops it. No completion is offered for steps that were in
@@ -468,8 +481,8 @@ grant and slot return, one class      both count; the returned slot can be grant
 intake and decrement, one step        both count, in either order; the step is ready when
                                       both are in and the count is zero
 two decrements, one step              both count
-APB write of COMM_BASE[m] and a grant the grant uses the old or the new word whole;
-of a step of communicator m           which is free
+APB write of COMM_BASE[m] and a step  the step uses the old or the new word whole,
+of communicator m becoming ready      for all its chunks; which is free
 APB write of CLASS_RANGE or CREDIT    refused while ENABLE is 1
 and traffic
 reset during a handshake              no transfer on any edge while the reset is low;

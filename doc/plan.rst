@@ -46,14 +46,15 @@ gates and synchronizers stand behind wrappers.
      -
    * - step_table
      - State and successor words with a read-modify-write pipeline and a
-       bypass for back-to-back updates of one step, the clear walk, and one
-       ready queue per class (linked lists in a 64-entry array indexed by
-       step number, carrying the window fields)
-     - 2 x fakeregfile_64x64
+       bypass for back-to-back updates of one step, the clear walk, the
+       communicator settings and their read when a step becomes ready, and
+       one ready queue per class (linked lists in a 64-entry array indexed
+       by step number, carrying the window fields)
+     - 2 x fakeregfile_64x64, 1 x fakeram7_64x28
    * - ready_window
-     - READY_DEPTH entries, the age matrix, admission under the reservation
-       rule, and the settings read at entry
-     - 1 x fakeram7_64x28
+     - READY_DEPTH entries, the age matrix and admission under the
+       reservation rule
+     -
    * - allocator
      - Eligibility, oldest select and the grant register
      -
@@ -95,8 +96,8 @@ gates and synchronizers stand behind wrappers.
 A window entry holds the step number, class, destination, direction, next
 chunk index, chunks left and the chunk address base. The base is
 ``COMM_BASE[comm]`` plus the descriptor's 16-bit offset, formed when the
-step enters the window, which is the only time the settings macro is read
-for it. The chunk address of a grant is that base plus the chunk index. No
+step becomes ready, which is the only time the settings macro is read for
+it. The chunk address of a grant is that base plus the chunk index. No
 settings read lies between the grant and its request.
 
 Allocator loop
@@ -189,7 +190,8 @@ cycles (500 grants per 1,000 cycles), which the testbench's workload run
 measures.
 
 The state macro has one read port, used once at intake and once for each
-decrement. A step with P predecessors takes 1 + P reads, and n chunks at the
+decrement, one per cycle, and each ``COMM_BASE`` access takes up to two of
+its cycles. A step with P predecessors takes 1 + P reads, and n chunks at the
 sustained rate take 2n cycles. The rate holds when
 
 ::
