@@ -581,6 +581,7 @@ module ccs_tb;
   bit apb_done_ok = 0;
   bit [31:0] apb_done_rdata = '0;
   bit apb_done_slverr = 0;
+  realtime apb_done_time = 0;
   int apb_state = 0;
   int apb_waited = 0;
 
@@ -614,6 +615,7 @@ module ccs_tb;
         if (apb_ready) begin
           apb_done_rdata = apb_rdata;
           apb_done_slverr = apb_slverr;
+          apb_done_time = $realtime;
           apb_done_ok = 1;
           apb_done = 1;
           apb_sel <= 0;
@@ -688,8 +690,11 @@ module ccs_tb;
 
   // Resets
 
+  realtime core_reset_fall = 0;
+  realtime core_reset_rise = 0;
 
   function automatic void core_reset_asserted();
+    core_reset_fall = $realtime;
     model.core_reset();
     host.reset();
     link_sink.drop();
@@ -725,6 +730,7 @@ module ccs_tb;
     core_reset_asserted();
     wait_minimum_reset();
     rst_n = 1;
+    core_reset_rise = $realtime;
     core_reset_released();
   endtask
 
@@ -743,8 +749,10 @@ module ccs_tb;
       presetn = 1;
       #(pclk_period_ns * 0.1 * real'(rng.below(10)));
       rst_n = 1;
+      core_reset_rise = $realtime;
     end else begin
       rst_n = 1;
+      core_reset_rise = $realtime;
       #(pclk_period_ns * 0.1 * real'(rng.below(10)));
       presetn = 1;
     end
@@ -971,6 +979,7 @@ module ccs_tb;
     presetn = 1;
     #(period_ns * 2.6);
     rst_n = 1;
+    core_reset_rise = $realtime;
     core_reset_released();
     expect_clear_refusal();
   endtask
@@ -996,6 +1005,7 @@ module ccs_tb;
     core_reset_asserted();
     wait_minimum_reset();
     rst_n = 1;
+    core_reset_rise = $realtime;
     core_reset_released();
     report_reset("core reset alone", core_edges, apb_edges);
 
@@ -1315,31 +1325,143 @@ module ccs_tb;
     end
   endfunction
 
+  // Accesses that the sweep puts a core reset into
+  localparam int SWEEP_READ_ID = 0;
+  localparam int SWEEP_READ_BASE = 1;
+  localparam int SWEEP_WRITE_BASE = 2;
+  localparam int SWEEP_WRITE_ENABLE = 3;
+
+  int sweep_before[4] = '{default: 0};
+  int sweep_refused[4] = '{default: 0};
+  int sweep_after[4] = '{default: 0};
+
+  function automatic string sweep_access_name(int access);
+    case (access)
+      SWEEP_READ_ID: return "read of ID";
+      SWEEP_READ_BASE: return "read of COMM_BASE[1]";
+      SWEEP_WRITE_BASE: return "write of COMM_BASE[1]";
+      default: return "write of CTRL.ENABLE";
+    endcase
+  endfunction
+
   // Reset inside an APB access that crosses to the core
-  task automatic sweep_core_point(int offset, int kind);
+  task automatic sweep_core_point(int access, real reset_at, bit both);
+    bit write;
+    int addr;
+    bit [31:0] wdata;
+    bit [31:0] old_base;
+    bit [31:0] new_base;
+    bit [31:0] before_value;
+    bit [31:0] after_value;
+    bit [31:0] expected;
     bit [31:0] rdata;
+    bit [31:0] data;
     bit slverr;
     bit done;
+    bit took_effect;
+    realtime setup;
+    realtime answered;
+    string label;
     ccs_config cfg;
     sweep_traffic(rng.between(2, 8));
+
+    // Give COMM_BASE[1] a known word, other than the one the access writes
+    old_base = 32'h0100_0000 | 32'(rng.below(1 << 24));
+    new_base = 32'h0200_0000 | 32'(rng.below(1 << 24));
+    reg_write(comm_base_reg(1), old_base);
     cycles(rng.between(0, 120));
+
+    write = access >= SWEEP_WRITE_BASE;
+    wdata = '0;
+    before_value = old_base;
+    after_value = '0;
+    case (access)
+      SWEEP_READ_ID: begin
+        addr = REG_ID;
+        before_value = ID_VALUE;
+        after_value = ID_VALUE;
+      end
+      SWEEP_READ_BASE: addr = comm_base_reg(1);
+      SWEEP_WRITE_BASE: begin
+        addr = comm_base_reg(1);
+        wdata = new_base;
+      end
+      default: begin
+        addr = REG_CTRL;
+        wdata = 32'h1;
+      end
+    endcase
+    label = sweep_access_name(access);
+
     fork
-      apb_access(rng.percent(50), comm_base_reg(1), 32'(rng.below(1 << 26)), rdata, slverr, done);
+      apb_access(write, addr, wdata, rdata, slverr, done);
       begin
         @(posedge pclk);
-        repeat (offset) @(posedge clk);
-        #(period_ns * (0.1 + 0.08 * real'(rng.below(10))));
-        if (kind == 0)
-          core_reset_pulse();
-        else
+        setup = $realtime;
+        #(reset_at);
+        if (both)
           both_resets_pulse();
+        else
+          core_reset_pulse();
       end
     join
-    if (kind == 0 && !done)
-      fail($sformatf("APB access did not finish around a core reset %0d cycles into it", offset));
+    if (!both && !done)
+      fail($sformatf("%s did not finish around a core reset %0.2f ns into it", label, reset_at));
+
+    // Judge the answer by the pclk edge that registered it, the one before
+    // the master saw apb_ready. A register keeps its word until the clear
+    // that follows the release, so a read answered while rst_n is low may
+    // still return the old word.
+    answered = apb_done_time - pclk_period_ns;
+    took_effect = 0;
+    if (done && answered < core_reset_fall) begin
+      sweep_before[access]++;
+      if (slverr)
+        fail($sformatf("%s answered slverr 1 at %0.2f ns, before rst_n fell at %0.2f ns",
+                       label, answered - setup, core_reset_fall - setup));
+      else if (!write && rdata != before_value)
+        fail($sformatf("%s answered %h with slverr 0 at %0.2f ns, before rst_n fell at %0.2f ns, expected %h",
+                       label, rdata, answered - setup, core_reset_fall - setup, before_value));
+    end else if (done && slverr) begin
+      sweep_refused[access]++;
+    end else if (done) begin
+      sweep_after[access]++;
+      took_effect = write;
+      expected = (answered < core_reset_rise) ? before_value : after_value;
+      if (!write && rdata != expected)
+        fail($sformatf("%s answered %h with slverr 0 at %0.2f ns, after rst_n fell at %0.2f ns, expected %h or slverr 1",
+                       label, rdata, answered - setup, core_reset_fall - setup, expected));
+    end
+
     expect_clear_refusal();
     cfg = traffic_config(8, 8);
     wait_clear();
+
+    // Read back the write, which the clear undoes unless the core performed it after the reset
+    if (access == SWEEP_WRITE_BASE) begin
+      reg_read(comm_base_reg(1), data);
+      if (took_effect && data != new_base)
+        fail($sformatf("COMM_BASE[1] reads %h after the clear, but the write of %h was answered as done after rst_n fell",
+                       data, new_base));
+      else if (!took_effect && data != 0)
+        fail($sformatf("COMM_BASE[1] reads %h after the clear, expected 0, because the write of %h was not answered as done after rst_n fell",
+                       data, new_base));
+    end
+    if (access == SWEEP_WRITE_ENABLE) begin
+      reg_read(REG_CTRL, data);
+      if (took_effect && !data[0])
+        fail("CTRL.ENABLE reads 0 after the clear, but the write of 1 was answered as done after rst_n fell");
+      else if (!took_effect && data[0])
+        fail("CTRL.ENABLE reads 1 after the clear, although the write of 1 was not answered as done after rst_n fell");
+
+      // Reset again, because the ranges and credits below are refused while ENABLE is set
+      if (data[0]) begin
+        core_reset_pulse();
+        expect_clear_refusal();
+        wait_clear();
+      end
+    end
+
     reg_write(class_range_reg(0), {15'h0, 9'd32, 8'd0});
     model.cfg.class_size[0] = 32;
     reg_write(class_range_reg(1), {15'h0, 9'd32, 8'd32});
@@ -1385,6 +1507,7 @@ module ccs_tb;
   task automatic test_reset_sweep();
     int access_clk;
     int access_pclk;
+    int points;
     bit [31:0] old_value;
     bit [31:0] value;
     plan_cfg = traffic_config(8, 8);
@@ -1396,11 +1519,19 @@ module ccs_tb;
     measure_access(access_clk, access_pclk);
     $display("[%0d] reset_sweep: an APB access lasts %0d core cycles, %0d pclk cycles", cycle, access_clk, access_pclk);
 
-    for (int k = 0; k <= access_clk; k++) begin
-      sweep_core_point(k, 0);
-      if (k % 8 == 0)
-        $display("[%0d] reset_sweep: core reset %0d cycles into an access, %0d errors so far", cycle, k, total_errors());
+    // Step the core reset across each access by three quarters of a core cycle
+    points = access_clk * 4 / 3 + 2;
+    for (int k = 0; k < points; k++) begin
+      for (int access = SWEEP_READ_ID; access <= SWEEP_WRITE_ENABLE; access++)
+        sweep_core_point(access, period_ns * (0.1 + 0.75 * real'(k)), 0);
+      if (k % 16 == 15)
+        $display("[%0d] reset_sweep: core reset %0.2f ns into each access, %0d errors so far",
+                 cycle, period_ns * (0.1 + 0.75 * real'(k)), total_errors());
     end
+    for (int access = SWEEP_READ_ID; access <= SWEEP_WRITE_ENABLE; access++)
+      $display("[%0d] reset_sweep: %s with a core reset at %0d points %0.2f ns apart: %0d answered before rst_n fell, %0d refused, %0d answered after it",
+               cycle, sweep_access_name(access), points, 0.75 * period_ns,
+               sweep_before[access], sweep_refused[access], sweep_after[access]);
 
     for (int k = 0; k <= access_pclk; k++) begin
       sweep_traffic(10);
@@ -1412,7 +1543,7 @@ module ccs_tb;
     $display("[%0d] reset_sweep: APB reset at each of %0d pclk cycles of an access", cycle, access_pclk + 1);
 
     for (int k = 0; k <= access_pclk; k += 2)
-      sweep_core_point(k * 8, 1);
+      sweep_core_point((k / 2) % 4, period_ns * (8.0 * real'(k) + 0.1 + 0.08 * real'(rng.below(10))), 1);
     $display("[%0d] reset_sweep: both resets at %0d points of an access", cycle, access_pclk / 2 + 1);
   endtask
 
