@@ -69,10 +69,12 @@ module ccs_apb (
       ready <= 1'b0;
       slverr <= 1'b0;
       if (request) begin
+        // Refuse an answer taken while the core is down. A core reset
+        // clears the answer before its acknowledge has crossed.
         if (ack) begin
           request <= 1'b0;
           ready <= 1'b1;
-          slverr <= core_error;
+          slverr <= core_error | ~up;
           rdata <= core_rdata;
         end
       end else if (access && !up) begin
