@@ -75,7 +75,7 @@ reason = "held by the APB side from before the request rises until the acknowled
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.rdata", "u_config.error"]
-reason = "held by the core while the acknowledge is up, and captured by the APB side only after the synchronized acknowledge"
+reason = "held by the core while the acknowledge is up, and captured by the APB side only after the synchronized acknowledge. A core reset can clear them while the acknowledge is still crossing, but it clears the APB side's core-up level at once, and an answer captured while that level is low is refused"
 
 [[crossing]]
 scheme = "reset"
