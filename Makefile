@@ -17,8 +17,6 @@ include flow/flow.mk
 include flow/pictures.mk
 include flow/handoff.mk
 include eco/eco.mk
-include eco/trial.mk
-include eco/trial_round.mk
 include scripts/drc.mk
 
 .PHONY: lint bench synth equiv-synth equiv-place equiv-final

@@ -1,5 +1,8 @@
 # Functional ECO trial
 
+# The Makefile does not include this file or eco/trial_round.mk. The trial's change list was written for the
+# routed base of commit fb86c56, and the trial runs at that commit.
+
 # The trial's sources are a copy of the committed RTL, testbench, tests, documents and design file with
 # eco/trial.patch applied. The repository's own sources stay as they are.
 TRIAL_DIR := build/trial

@@ -86,3 +86,21 @@ trial-layout-case: $(TRIAL_START).odb
 	@grep -q '^Trial: stop, the list has' $(TRIAL_CASE_DIR)/layout.log \
 	    || { echo "trial: the bad list failed for another reason, see $(TRIAL_CASE_DIR)/layout.log"; exit 1; }
 	@echo "trial: refused the bad list as it should"
+
+# DRC coverage of the trial's GDS
+DRC_TRIAL_DRAWS ?= build/signoff/aulla_ccs_trial $(sort $(wildcard build/drctrial-n*))
+
+.PHONY: drc-coverage-trial trial-windows trial-spare-windows
+
+drc-coverage-trial:
+	$(PYTHON_EXE) scripts/drc_windows.py --title "DRC window coverage of the functional ECO trial's GDS" \
+	    --table runs/drc_coverage_trial.txt $(DRC_TRIAL_DRAWS)
+
+# Windows that the trial changed, and windows with spare cells, on the trial's GDS
+trial-windows:
+	@$(MAKE) --no-print-directory eco-windows ECO_WINDOWS_BASE=$(ECO_FINAL).def ECO_WINDOWS_DEF=$(TRIAL_FINAL).def \
+	    ECO_WINDOWS_DRAWS="$(DRC_TRIAL_DRAWS)" ECO_WINDOWS_LOG=$(TRIAL_DIR)/windows.log
+
+trial-spare-windows:
+	@$(MAKE) --no-print-directory spare-windows SPARE_WINDOWS_DEF=$(TRIAL_FINAL).def \
+	    SPARE_WINDOWS_DRAWS="$(DRC_TRIAL_DRAWS)" SPARE_WINDOWS_LOG=$(TRIAL_DIR)/spare_windows.log

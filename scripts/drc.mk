@@ -4,11 +4,10 @@
 # draws in the order that they were run. Give other folders on the command line.
 DRC_BASE_DRAWS ?= $(SIGNOFF_DIR) $(sort $(wildcard build/drc-n*))
 DRC_800_DRAWS ?= $(SIGNOFF_800_DIR) $(sort $(wildcard build/drc800-n*))
-DRC_TRIAL_DRAWS ?= build/signoff/aulla_ccs_trial $(sort $(wildcard build/drctrial-n*))
 DRC_CASE_DIR := build/drc_cases
 
-.PHONY: drc-coverage drc-coverage-trial drc-windows-case eco-windows eco-windows-case spare-windows \
-    eco-spare-windows spare-windows-case trial-windows trial-spare-windows
+.PHONY: drc-coverage drc-windows-case eco-windows eco-windows-case spare-windows eco-spare-windows \
+    spare-windows-case
 
 # Coverage tables of both revisions, written into runs/
 drc-coverage:
@@ -16,10 +15,6 @@ drc-coverage:
 	    --table runs/drc_coverage_base.txt $(DRC_BASE_DRAWS)
 	$(PYTHON_EXE) scripts/drc_windows.py --title "DRC window coverage of the 800 MHz revision's GDS" \
 	    --table runs/drc_coverage_800.txt $(DRC_800_DRAWS)
-
-drc-coverage-trial:
-	$(PYTHON_EXE) scripts/drc_windows.py --title "DRC window coverage of the functional ECO trial's GDS" \
-	    --table runs/drc_coverage_trial.txt $(DRC_TRIAL_DRAWS)
 
 # A draw folder that holds one clip twice, which the count must refuse
 drc-windows-case:
@@ -81,12 +76,3 @@ spare-windows-case:
 	@grep -q "^eco_windows: FAIL, .* windows with spare cells are in no draw" $(DRC_CASE_DIR)/spare_default_only.log \
 	    || { echo "spare windows: failed for another reason, see $(DRC_CASE_DIR)/spare_default_only.log"; exit 1; }
 	@echo "spare windows: failed on the default draw alone as it should"
-
-# Windows that the trial changed, and windows with spare cells, on the trial's GDS
-trial-windows:
-	@$(MAKE) --no-print-directory eco-windows ECO_WINDOWS_BASE=$(ECO_FINAL).def ECO_WINDOWS_DEF=$(TRIAL_FINAL).def \
-	    ECO_WINDOWS_DRAWS="$(DRC_TRIAL_DRAWS)" ECO_WINDOWS_LOG=$(TRIAL_DIR)/windows.log
-
-trial-spare-windows:
-	@$(MAKE) --no-print-directory spare-windows SPARE_WINDOWS_DEF=$(TRIAL_FINAL).def \
-	    SPARE_WINDOWS_DRAWS="$(DRC_TRIAL_DRAWS)" SPARE_WINDOWS_LOG=$(TRIAL_DIR)/spare_windows.log
