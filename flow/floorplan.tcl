@@ -34,8 +34,8 @@ foreach inst [$block getInsts] {
 }
 puts [format "Floorplan: %d macros, %.1f um2 of macros, %.1f um2 of cells" [llength $macros] $macro_area $cell_area]
 
-# Size the die at 3:2 so that the core, inside its margin, holds cells and macros at the starting utilization.
-# Then round the core to whole sites and rows.
+# Size the die at 3:2 so that the core, inside its margin, holds the frozen netlist's cells and the macros at the
+# starting utilization. Then round the core to whole sites and rows.
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $site_name]
     if {$site ne "NULL"} {
@@ -44,7 +44,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_target [expr {($frozen_cell_area + $macro_area) / $target_utilization}]
 set margin_sum [expr {2 * $core_margin * (1 + $aspect_ratio)}]
 set die_height [expr {($margin_sum + sqrt($margin_sum ** 2 - 4 * $aspect_ratio * (4 * $core_margin ** 2 - $core_target))) \
     / (2 * $aspect_ratio)}]

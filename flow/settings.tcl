@@ -28,7 +28,10 @@ foreach master $macro_masters {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* DFFLQ* SDFL* DHLx* DLLx*}
 
 # Floorplan
+# The outline is sized from the standard-cell area of the netlist at RTL freeze (commit 994f1b5), so that a later
+# RTL fix keeps the outline and pins that the top level already has.
 set target_utilization 0.53
+set frozen_cell_area 7085.8
 set aspect_ratio 1.5
 set core_margin 1.08
 set site_name asap7sc7p5t
