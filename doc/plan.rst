@@ -375,9 +375,12 @@ The core follows from the synthesized cell area:
 
 With the plan's estimate of 6,500 um2 of cells, the core is
 (6,500 + 12,354) / 0.53 = 35,573 um2, which is 231.0 um wide and 154.0 um
-tall. The floorplan stage recomputes the die from the first synthesis with
-these formulas and snaps it to the row grid. You do not edit the outline by
-hand. From netlist freeze on, the outline stays fixed for both revisions.
+tall. The floorplan stage computes the die with these formulas from the
+cell area of the netlist at RTL freeze, 7,085.8 um2, and snaps it to the row
+grid, which gives a core of 235.116 x 156.060 um and a die of 237.276 x
+158.220 um. You do not edit the outline by hand. It stays fixed for both
+revisions and through later RTL fixes, so the starting utilization of a
+later netlist can differ slightly from 53%.
 In the estimate, the 6,500 um2 of cells spread over 23,219 um2 outside the
 macros, a density of 28% that leaves room for buffering and ECO.
 
