@@ -154,7 +154,7 @@ the top-level testbench (``+test=NAME``), listed in the testbench guide.
    * - E1
      - A tied spare flop that nothing reads could stop the equivalence jobs, if they refuse registers that nothing shows.
      - serious
-     - The jobs run in mode replace with free registers and no reset check, and they pass with the spare flops, which they leave out of the comparison. eqcheck's spare setting was tried and cannot be set: it is refused without a reset check, and with one it rejects the spare clock gates' tied enables. The tools notes state what a pass then claims, and the item stays on the pending list. The spare flops close the chains, so no working flop's scan input reads one, and sign-off's equivalence passes on both revisions.
+     - The jobs run in mode replace with free registers and no reset check, and they pass with the spare flops, which they leave out of the comparison. The equivalence checker's spare setting was tried and cannot be set: it is refused without a reset check, and with one it rejects the spare clock gates' tied enables. The tools notes state what a pass then claims, and the item stays on the pending list. The spare flops close the chains, so no working flop's scan input reads one, and sign-off's equivalence passes on both revisions.
      - equivalence jobs and sign-off's equivalence on both revisions of the spare-cell base; runs 044 and 047
    * - E2
      - The testbench expects a write to STATUS to be refused and ID to read 0x0CC5_0100, so the trial's bench, gate-level and mutant checks fail on the patched design, and a trial that kept the design's own file would be compared with the frozen RTL.

@@ -148,14 +148,14 @@ Equivalence and the spare setting
 ---------------------------------
 
 The project's equivalence jobs passed with the spare flops in the netlist,
-counting 11,734 stores against 11,664 in the reference. eqcheck's spare
-setting was tried on copies of the job with the base's final netlist::
+counting 11,734 stores against 11,664 in the reference. The equivalence
+checker's spare setting was tried on copies of the job with the base's
+final netlist. It was refused without a reset check, and with one the
+checker rejected the netlist because the enable of the clock gate
+``spare_s00_icg_0`` is a constant. ``tools/README.rst`` gives the
+checker's own messages.
 
-    Verdict: UNCHECKABLE-SETUP (exit 4): bad-configuration unread: spare wants resets, free registers, golden_x: free, three_state: refuse, and ports: timed or control_rule: off
-    Verdict: REJECTED (exit 3): candidate-controls-not-plain the enable of the clock gate spare_s00_icg_0 is a constant or rests on a net with several drivers or on a box with a tied pin, or its test pin is 1 or rests on these
-
-The first is ``unread: spare`` alone, the second the same with ``resets:
-soft_gates`` and ``controls: plain``. A copy with ``spare_s00_flop_0`` taken
+A copy with ``spare_s00_flop_0`` taken
 off its chain and its output left open passed the job as it stands, which
 shows that a register that nothing reads passes unseen. ``tools/README.rst``
 states the claim, and ``equiv_spare_handling`` stays open.

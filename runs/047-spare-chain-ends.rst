@@ -70,9 +70,9 @@ of that wire. The longest reaches a slew of 283 ps at
 With no spare flop behind a working flop's scan input, sign-off's
 equivalence passed 6 of 6 items on both revisions. The project's own
 equivalence jobs passed as before, with 11,734 stores against 11,664 in
-the reference. eqcheck's spare setting was tried again on the rebuilt base,
-with ``resets: soft_gates`` and ``controls: plain``, and was rejected as in
-run 044 (exit 3, the enable of ``spare_s00_icg_0`` is a constant), so
+the reference. The equivalence checker's spare setting was tried again on
+the rebuilt base, with a reset check and plain controls, and was rejected as
+in run 044 (the enable of ``spare_s00_icg_0`` is a constant), so
 ``equiv_spare_handling`` stays open.
 
 Result
