@@ -149,13 +149,13 @@ the top-level testbench (``+test=NAME``), listed in the testbench guide.
    * - S6
      - A settings parity error found after the grant leaves either a chunk that never finishes or a request built from corrupt settings.
      - moderate
-     - The settings word is read when the step enters the window, and any settings parity error is fatal.
+     - The settings word is read when the step becomes ready, and any settings parity error is fatal.
      - bench run fault
    * - E1
      - A tied spare flop that nothing reads could stop the equivalence jobs, if they refuse registers that nothing shows.
      - serious
      - The jobs run in mode replace with free registers and no reset check, and they pass with the spare flops, which they leave out of the comparison. The equivalence checker's spare setting was tried and cannot be set: it is refused without a reset check, and with one it rejects the spare clock gates' tied enables. The tools notes state what a pass then claims, and the item stays on the pending list. The spare flops close the chains, so no working flop's scan input reads one, and sign-off's equivalence passes on both revisions.
-     - equivalence jobs and sign-off's equivalence on both revisions of the spare-cell base; runs 044 and 047
+     - equivalence jobs and sign-off's equivalence on both revisions of the spare-cell base; runs 044, 047 and 051
    * - E2
      - The testbench expects a write to STATUS to be refused and ID to read 0x0CC5_0100, so the trial's bench, gate-level and mutant checks fail on the patched design, and a trial that kept the design's own file would be compared with the frozen RTL.
      - serious
@@ -165,7 +165,7 @@ the top-level testbench (``+test=NAME``), listed in the testbench guide.
      - Spare flops outside the chains break full scan, and a fix that used one would leave a working register that no chain reaches.
      - serious
      - The spare flops are stitched into the chains with their data inputs tied, behind a clock gate whose enable is tied low and whose test enable is scan_en. They close the chains, five or six to each, and the shift constraints hold the spare gates' enables at 1, so that every scan input and output that they drive is timed.
-     - floorplan and scan check and scan shift check of both revisions on the spare-cell base; spare report; sign-off's constrained check (runs 044 and 047)
+     - floorplan and scan check and scan shift check of both revisions on the spare-cell base; spare report; sign-off's constrained check (runs 044, 047 and 051)
    * - E4
      - A revision field driven by tie cells would change the frozen RTL, and the unused tie of each pair would do nothing.
      - serious
@@ -175,4 +175,4 @@ the top-level testbench (``+test=NAME``), listed in the testbench guide.
      - Full DRC coverage by draws taken in order cannot be promised, because the draw is weighted by signal wire and spares near the edges put changes in sparse windows.
      - serious
      - A fixed number of draws in order on each GDS, with the windows covered stated and the windows left listed in the pending list and the README.
-     - coverage tables of the base, 800 MHz and trial draws (runs 045, 046 and 050)
+     - coverage tables of the base, 800 MHz and trial draws (runs 045, 046, 050 and 053)

@@ -51,3 +51,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 049-eco-trial-signoff,sign-off,0.0143,0.0,0.0095,0,0,21716
 050-drc-draws-release-1.4,drc,-,-,-,0,0,21716
 051-apb-answer-core-reset,sign-off,0.0329,0.0,0.0084,5,0,21640
+052-release-1.4,sign-off,0.0329,0.0,0.0084,5,0,21640
+053-drc-draws-apb-repair,drc,-,-,-,5,0,21640
