@@ -1502,6 +1502,8 @@ module ccs_tb;
     apb_access(1, comm_base_reg(1), 32'h0, rdata, slverr, done);
     clk_cycles = int'(cycle - start_cycle);
     pclk_cycles = int'(pclk_cycle - start_pclk_cycle);
+    if (!done || slverr)
+      fail($sformatf("COMM_BASE[1] write that times an access answered done %0d, slverr %0d, expected done with slverr 0", done, slverr));
   endtask
 
   task automatic test_reset_sweep();
